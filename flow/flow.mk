@@ -112,7 +112,7 @@ gds-port: $(PORT_BUILD)/final.gds
 # Partition views for the top
 # ======================================================================
 
-$(PORT_BUILD)/abstract.stamp: $(PORT_BUILD)/4_place.odb $(PORT_SCRIPTS) flow/bejar_port/abstract.tcl FORCE
+$(PORT_BUILD)/abstract.stamp: $(PORT_BUILD)/6_final.odb $(PORT_SCRIPTS) flow/bejar_port/abstract.tcl FORCE
 	$(stamp)
 
 $(PORT_BUILD)/bejar_port_slow.lib $(PORT_BUILD)/bejar_port.lef &: $(PORT_BUILD)/abstract.stamp

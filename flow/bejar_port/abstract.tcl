@@ -3,12 +3,15 @@
 # ----------------------------------------------------------------------
 
 # One corner a session, since with several loaded every view takes the
-# slow clock-to-output. The SDC leaves out its input drivers here.
+# slow clock-to-output. The SDC leaves out its input drivers here, and the
+# clocks are propagated through the routed trees, so that each arc holds
+# the partition's own insertion delay.
 set block_views 1
+set ::clock_tree_built 1
 
 source flow/bejar_port/setup.tcl
-restore 4_place
-estimate_parasitics -placement
+restore 6_final
+read_spef $build/6_final.spef
 
 write_timing_model -library_name bejar_port_$corner -cell_name bejar_port $build/bejar_port_$corner.lib
 
