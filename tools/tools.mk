@@ -2,8 +2,10 @@
 # tools.mk: commands of the synthesis, layout and check tools
 # ----------------------------------------------------------------------
 
-# Four threads for every job, so that runs repeat
-THREADS := 4
+# Four threads for every job, so that runs repeat, and eight for the
+# top's routing, the longest stage
+THREADS       := 4
+ROUTE_THREADS := 8
 
 SYNTH := gatesyn
 PNR   := laypnr -threads $(THREADS) -no_splash
@@ -20,6 +22,9 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
 
 # $(call layout,SCRIPT,LOG): one stage of the layout
 layout = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
+
+# $(call layout_wide,SCRIPT,LOG): a layout stage on ROUTE_THREADS threads
+layout_wide = laypnr -threads $(ROUTE_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
 
 # $(call layout_check,SCRIPT,LOG): a check stage that must neither drop
 # nor guess, so that a constraint which names nothing stops it. The check
