@@ -5,7 +5,7 @@
 TOP_SCRIPTS := flow/common.tcl flow/bejar_p2p/setup.tcl sdc/bejar_p2p.sdc
 PORT_VIEWS  := $(PORT_BUILD)/bejar_port.lef $(PORT_BUILD)/bejar_port_slow.lib
 
-.PHONY: floorplan-top place-top check-top picture-top
+.PHONY: floorplan-top place-top check-top picture-top cts-top route-top gds-top
 
 # ======================================================================
 # Stages
@@ -57,3 +57,42 @@ runs/bejar_p2p_place.png: $(TOP_BUILD)/4_place.png
 	magick $< -resize 800x -colors 32 PNG8:$@
 
 picture-top: runs/bejar_p2p_place.png
+
+# ======================================================================
+# Clock trees, routing and GDS
+# ======================================================================
+
+PORT_FAST := $(PORT_BUILD)/bejar_port_fast.lib
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_place.odb $(PORT_FAST) $(TOP_SCRIPTS) flow/corners.tcl \
+                        flow/clock_arrivals.tcl flow/bejar_p2p/cts.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call layout,flow/bejar_p2p/cts.tcl,$(@D)/5_cts.log)
+
+cts-top: $(TOP_BUILD)/5_cts.odb
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_cts.odb $(PORT_FAST) $(TOP_SCRIPTS) flow/corners.tcl \
+                          flow/clock_arrivals.tcl flow/bejar_p2p/route.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/route.stamp
+	$(call layout_wide,flow/bejar_p2p/route.tcl,$(@D)/6_route.log)
+
+route-top: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds $(PORT_BUILD)/bejar_port.lef \
+                        flow/merge_gds.py FORCE
+	$(stamp)
+
+# The partitions from their own GDS; the register files have an abstract
+# only, so they stay empty
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	python3 flow/merge_gds.py $(@D)/final.def $@ \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --lef $(PORT_BUILD)/bejar_port.lef --gds $(PORT_BUILD)/final.gds \
+	  --allow-empty 'fakeregfile_.*' > $(@D)/final_gds.log 2>&1 || { tail -5 $(@D)/final_gds.log; false; }
+
+gds-top: $(TOP_BUILD)/final.gds

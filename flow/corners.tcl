@@ -15,8 +15,17 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 
+# A level's own fast views, such as a partition's. Views with one corner
+# only, such as the register files', were read with the slow ones and
+# serve the fast scene too.
+if {[info exists fast_views]} {
+  foreach view $fast_views { read_liberty $view }
+}
 set all_libraries  [lmap library [get_libs *] { get_name $library }]
 set fast_libraries [lrange $all_libraries [llength $slow_libraries] end]
+if {[info exists shared_libraries]} {
+  set fast_libraries [concat $fast_libraries $shared_libraries]
+}
 
 define_scene slow -liberty $slow_libraries
 define_scene fast -liberty $fast_libraries
