@@ -112,6 +112,12 @@ set_output_delay {*}$outside -min 0.0    $reg_outputs
 set reset_inputs [get_ports {rst_core_n rst_p*_n rst_reg_n}]
 set reset_pins   [get_pins {u_port*/rst_core_n u_port*/rst_pclk_n u_port*/cfg_reset_n}]
 set_max_delay 1000.0 -ignore_clock_latency -from $reset_inputs -to [concat [all_registers -async_pins] $reset_pins]
+
+# The register block samples its core and port reset levels again through
+# plain synchronizers. A raw reset reaches their first stages through the
+# reset synchronizers' clears within the same bound.
+set reset_samplers [get_pins {u_regs.u_core_reset_sync.first_stage*/D u_regs.g_port*.u_alive_sync.first_stage*/D}]
+set_max_delay 1000.0 -ignore_clock_latency -from $reset_inputs -to $reset_samplers
 set_false_path -hold -from $reset_inputs
 
 # ======================================================================

@@ -23,7 +23,10 @@ module reset_sync (
     end
   end
 
-  // In scan mode the raw reset drives the domain, so that test controls it
-  assign reset_n_out = scan_mode ? reset_n_in : second_stage;
+  // In scan mode the raw reset drives the domain, so that test controls it.
+  // A low input has already cleared both stages, so an OR serves as the
+  // bypass, and with scan_mode low the raw reset reaches the output only
+  // through the stages' clears.
+  assign reset_n_out = second_stage | (scan_mode & reset_n_in);
 
 endmodule

@@ -44,6 +44,8 @@ module p2p_regs
   logic        register_reset_n;
   logic        core_reset_n;
   logic [3:0]  port_alive;
+  logic [3:0]  port_running;
+  logic        core_reset_seen;
   logic [3:0]  ack_sync;
   logic [3:0]  need_replay_sync;
   logic [3:0]  in_reset_sync;
@@ -70,6 +72,14 @@ module p2p_regs
       .reset_n_in  (port_reset_n[p]),
       .scan_mode   (scan_mode),
       .reset_n_out (port_alive[p])
+    );
+
+    // The synchronizer's output falls with the raw reset, so the broadcast
+    // logic takes it through two more stages
+    sync_cell u_alive_sync (
+      .clk (reg_clk),
+      .d   (port_alive[p]),
+      .q   (port_running[p])
     );
 
     sync_cell u_ack_sync (
@@ -215,14 +225,23 @@ module p2p_regs
 
   logic core_reset_held;
 
+  // core_reset_n falls with the raw reset at any time, so the edge is
+  // found on a synchronized copy. The synchronizer holds it low for two
+  // edges after the raw reset rises, so even a short pulse is seen.
+  sync_cell u_core_reset_sync (
+    .clk (reg_clk),
+    .d   (core_reset_n),
+    .q   (core_reset_seen)
+  );
+
   always_ff @(posedge reg_clk) begin
-    core_reset_held <= core_reset_n;
+    core_reset_held <= core_reset_seen;
   end
 
   always_ff @(posedge reg_clk) begin
     if (!register_reset_n)
       tag_gen <= 2'd0;
-    else if (core_reset_held && !core_reset_n)
+    else if (core_reset_held && !core_reset_seen)
       tag_gen <= tag_gen + 2'd1;
   end
 
@@ -253,10 +272,10 @@ module p2p_regs
   // Partitions in reset are not waited for. A running partition that
   // needs its table must take every word of the replay.
   assign all_acked = core_ack_sync == cfg_req
-                  && ((ack_sync ^ {4{cfg_req}}) & port_alive) == 4'b0;
+                  && ((ack_sync ^ {4{cfg_req}}) & port_running) == 4'b0;
 
   assign word_done     = sending && all_acked;
-  assign replay_wanted = replay_requested || |(need_replay_sync & port_alive);
+  assign replay_wanted = replay_requested || |(need_replay_sync & port_running);
 
   // Word selection
   assign start_write     = !sending && write_queued;
