@@ -9,7 +9,9 @@ endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-SCAN_BUILD := build/scansim
+# The placed netlists in CI, the routed ones at sign-off
+SCAN_STAGE ?= 4_place
+SCAN_BUILD := build/scansim/$(SCAN_STAGE)
 
 .PHONY: scan-port scan-top
 
@@ -18,7 +20,7 @@ SCAN_BUILD := build/scansim
 # ======================================================================
 
 # The netlist keeps its scan ports. The copy without them is not used.
-$(SCAN_BUILD)/%/netlist.v: build/flow/%/4_place.odb tools/equiv_netlist.tcl
+$(SCAN_BUILD)/%/netlist.v: build/flow/%/$(SCAN_STAGE).odb tools/equiv_netlist.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ CHECKED_NETLIST=$(@D)/no_scan_ports.v \
 	  $(call layout,tools/equiv_netlist.tcl,$(@D)/netlist.log)
