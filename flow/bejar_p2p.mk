@@ -5,7 +5,7 @@
 TOP_SCRIPTS := flow/common.tcl flow/bejar_p2p/setup.tcl sdc/bejar_p2p.sdc
 PORT_VIEWS  := $(PORT_BUILD)/bejar_port.lef $(PORT_BUILD)/bejar_port_slow.lib
 
-.PHONY: floorplan-top place-top check-top picture-top cts-top route-top gds-top
+.PHONY: floorplan-top place-top check-top picture-top cts-top route-top gds-top picture-final check-sources
 
 # ======================================================================
 # Stages
@@ -96,3 +96,31 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  --allow-empty 'fakeregfile_.*' > $(@D)/final_gds.log 2>&1 || { tail -5 $(@D)/final_gds.log; false; }
 
 gds-top: $(TOP_BUILD)/final.gds
+
+# ======================================================================
+# Routed pictures and the chip grid's via points
+# ======================================================================
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(PORT_BUILD)/bejar_port.lef flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEFS=$(PORT_BUILD)/bejar_port.lef WIDTH=4000 \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(@D)/final_image.log 2>&1
+
+$(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=2000 \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(@D)/final_image.log 2>&1
+
+runs/bejar_p2p_final.png: $(TOP_BUILD)/final.png
+	magick $< -resize 800x -colors 32 PNG8:$@
+
+runs/bejar_port_final.png: $(PORT_BUILD)/final.png
+	magick $< -resize 600x -colors 32 PNG8:$@
+
+picture-final: runs/bejar_p2p_final.png runs/bejar_port_final.png
+
+# The committed sign-off sources must be those of the routed top
+$(TOP_BUILD)/sources.toml: $(TOP_BUILD)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
+check-sources: $(TOP_BUILD)/sources.toml
+	cmp $< signoff/bejar_p2p.sources.toml || \
+	  { echo "signoff/bejar_p2p.sources.toml differs from the routed top's: python3 scripts/power_sources.py $(TOP_BUILD)/final.def signoff/bejar_p2p.sources.toml"; false; }

@@ -42,10 +42,11 @@ signoff_check() {
   fi
 }
 
-# Function at both levels. Mutants are drawn at the partition; the top's
-# mutant analysis takes longer than CI allows and runs with the full sign-off.
-signoff_check port-function signoff/bejar_port.toml --only lock,design,bench,mutants -j 4
-signoff_check top-function signoff/bejar_p2p.toml --only lock,design,bench
+# Function and coverage at both levels. Mutants are drawn at the partition;
+# the top's mutant analysis takes longer than CI allows and runs with the
+# full sign-off.
+signoff_check port-function signoff/bejar_port.toml --only lock,design,bench,coverage,mutants -j 4
+signoff_check top-function signoff/bejar_p2p.toml --only lock,design,bench,coverage -j 4
 
 # Fabric unit bench
 own_check fabric_bench make --no-print-directory fabric-test

@@ -2,7 +2,9 @@
 # bejar_p2p.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include  = "signoff/bejar_p2p.limits.toml"
+# The power sources are generated from the routed top by
+# scripts/power_sources.py
+include  = ["signoff/bejar_p2p.limits.toml", "signoff/bejar_p2p.sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -103,3 +105,75 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops and chains are stitched after the floorplan"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port*.cfg_ack", "u_port*.cfg_need_replay", "u_port*.egress_port_reset", "u_cfg_core.cfg_ack"]
+modes  = ["func"]
+reason = "acknowledge toggles, replay requests and port-in-reset levels, each synchronized into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.tag_gen"]
+to     = ["u_cfg_core.g_tag_gen[*].u_tag_gen_sync.first_stage"]
+modes  = ["func"]
+reason = "tag generation, synchronized per bit and taken on core_clk after two equal samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_req"]
+to     = ["u_cfg_core.u_request_sync.first_stage"]
+modes  = ["func"]
+reason = "configuration toggle into the core receiver"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_addr", "u_regs.cfg_wdata"]
+to     = ["u_cfg_core.engine_id", "u_cfg_core.cpl_timeout"]
+modes  = ["func"]
+reason = "configuration word held from before its toggle until the core receiver acknowledges"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.cfg_req", "u_regs.cfg_addr", "u_regs.cfg_wdata", "u_regs.cfg_last"]
+to     = ["u_port*.cfg_req", "u_port*.cfg_addr", "u_port*.cfg_wdata", "u_port*.cfg_last"]
+modes  = ["func"]
+reason = "configuration bus into the partitions, which synchronize the toggle and qualify the word themselves"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_p*_n"]
+to     = ["u_regs.g_port[*].u_port_reset.first_stage", "u_regs.g_port[*].u_port_reset.second_stage"]
+modes  = ["func"]
+reason = "port reset pins, synchronized into reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_regs.u_register_reset.first_stage", "u_regs.u_register_reset.second_stage", "u_cfg_core.u_reset_sync.first_stage", "u_cfg_core.u_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "register reset pin, synchronized into reg_clk and core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_regs.u_core_reset.first_stage", "u_regs.u_core_reset.second_stage", "u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "core reset pin, synchronized into reg_clk, and the fabric's reset synchronizer that follows it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.core_reset_held", "u_regs.u_core_reset.second_stage"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "the fabric's reset is released from reg_clk once the tag generation has advanced"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_p*_n", "rst_reg_n"]
+to     = ["u_port*.rst_core_n", "u_port*.rst_pclk_n", "u_port*.cfg_reset_n"]
+modes  = ["func"]
+reason = "raw resets into the partitions, which synchronize them into each of their domains"

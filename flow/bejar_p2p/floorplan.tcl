@@ -50,6 +50,11 @@ set edge_tracks  [expr {1 / 0.048 + 1 / 0.064}]
 set port_pins    [llength [get_ports {p2_* pclk2 rst_p2_n}]]
 set pclk_channel [snap [expr {max(21.0, $port_pins / $edge_tracks / 0.75)}] 0.54]
 
+# Leg A hold channel. The partitions' registers see pclk about 200 ps after
+# the root port, so every input takes delay cells on its way up from the
+# south edge, and these need rows below the partitions.
+set hold_channel 8.64
+
 # Legs and die
 set gap         12.0
 set end_channel 20.0
@@ -128,8 +133,8 @@ proc place_partition {name x y orient} {
 
 # Origins and orientations
 foreach {name x y orient} [list \
-    u_port0 $port_x0 $margin  R0   \
-    u_port1 $port_x1 $margin  MY   \
+    u_port0 $port_x0 [expr {$margin + $hold_channel}] R0 \
+    u_port1 $port_x1 [expr {$margin + $hold_channel}] MY \
     u_port2 $margin  $port_y2 MY   \
     u_port3 $margin  $port_y3 R180 ] {
   place_partition $name $x $y $orient
@@ -160,6 +165,13 @@ dict for {key names} $columns {
   if {$master eq "fakeregfile_64x64"} {
     set x [expr {$x + $macro_width + $channel}]
     set orient R0
+  } else {
+    # A mirrored column's pins lie between the M3 and M5 tracks at an
+    # offset set by its place, and three of four places left the router
+    # hundreds of spacing faults at the pins. Each column goes where the
+    # clean one stood, 24 nm past the tracks' common 144 nm repeat.
+    set phase 24
+    set x [ord::dbu_to_microns [expr {int(ceil(([ord::microns_to_dbu $x] - $phase) / 144.0)) * 144 + $phase}]]
   }
   set y [expr {$margin + $halo}]
   foreach name [lsort -dictionary $names] {
