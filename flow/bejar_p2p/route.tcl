@@ -62,16 +62,16 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-write_db  $build/6_final.odb
-write_def $build/final.def
+write_db  $build/6_route.odb
+write_def $build/6_route.def
 
 # ======================================================================
 # Reports
 # ======================================================================
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef  $build/6_final.spef
+write_spef $build/6_route.spef
+read_spef  $build/6_route.spef
 
 report_scene_slack
 foreach scene {slow fast} {
