@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 THREADS ?= 4
 BUILD   ?= build
 
-.PHONY: all ci test layout clean
+.PHONY: all ci test layout signoff clean
 
 all: ci
 
@@ -17,6 +17,7 @@ include tb/fabric.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/reset_x.mk
+include flow/targets.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -30,6 +31,12 @@ test: ci
 # Both levels through placement, with views and pictures
 # ----------------------------------------------------------------------
 layout: place-port picture-port abstract-port place-top picture-top
+
+# ----------------------------------------------------------------------
+# Every level to GDS, both sign-off runs and the project's own checks
+# ----------------------------------------------------------------------
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

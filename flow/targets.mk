@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# targets.mk: own checks of targets that sign-off does not measure
+# ----------------------------------------------------------------------
+
+# Sign-off folders of the two levels. With TOP_OUT empty, flat timing
+# and the clock trees are measured on the partition alone.
+PORT_OUT ?= build/signoff/bejar_port
+TOP_OUT  ?= build/signoff/bejar_p2p
+
+TARGETS_BUILD := $(BUILD)/targets
+STA           := sta -no_splash -threads 1 -exit
+LAYOUT_DB     := openroad -no_splash -threads 1 -exit
+
+.PHONY: targets flat-timing clock-trees slvt-share hold-buffers utilization
+
+targets: flat-timing clock-trees slvt-share hold-buffers utilization
+
+# $(call own_target,LOG,ENVIRONMENT,COMMAND): the check's lines on the
+# terminal and in LOG, and its exit status
+own_target = @mkdir -p $(TARGETS_BUILD); \
+             $(2) $(3) 2>&1 | tee $(TARGETS_BUILD)/$(1) | grep -v -E '^(\[INFO|Current instance)'; \
+             exit $${PIPESTATUS[0]}
+
+# ======================================================================
+# Flat timing and clock trees, one corner a session
+# ======================================================================
+
+# Each session takes one mode and corner, so make -j 4 runs them side by side
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+FLAT_ENV   = TOP_OUT=$(TOP_OUT) PORT_OUT=$(PORT_OUT) REPORTS=$(TARGETS_BUILD)
+
+flat-timing: $(FLAT_RUNS:%=flat-timing-%)
+
+flat-timing-%:
+	$(call own_target,flat_$(subst -,_,$*).log,$(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) \
+	  CORNER=$(word 2,$(subst -, ,$*)),$(STA) scripts/flat_timing.tcl)
+
+clock-trees: clock-trees-SS clock-trees-FF
+
+clock-trees-%:
+	$(call own_target,clock_trees_$*.log,$(FLAT_ENV) SIGNOFF_MODE=func CORNER=$*,$(STA) scripts/clock_trees.tcl)
+
+# ======================================================================
+# Cell mix and area by level
+# ======================================================================
+
+slvt-share: slvt-share-port slvt-share-top
+
+slvt-share-port:
+	$(call own_target,slvt_share_port.log,OUT=$(PORT_OUT),$(LAYOUT_DB) scripts/slvt_share.tcl)
+
+slvt-share-top:
+	$(call own_target,slvt_share_top.log,OUT=$(TOP_OUT),$(LAYOUT_DB) scripts/slvt_share.tcl)
+
+hold-buffers: hold-buffers-port hold-buffers-top
+
+hold-buffers-port:
+	$(call own_target,hold_buffers_port.log,OUT=$(PORT_OUT),$(LAYOUT_DB) scripts/hold_buffers.tcl)
+
+hold-buffers-top:
+	$(call own_target,hold_buffers_top.log,OUT=$(TOP_OUT),$(LAYOUT_DB) scripts/hold_buffers.tcl)
+
+utilization:
+	$(call own_target,utilization.log,OUT=$(PORT_OUT),$(LAYOUT_DB) scripts/utilization.tcl)

@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# signoff.sh: every level to GDS, sign-off and the project's own checks
+# ----------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff-summary
+mkdir -p "$out"
+failed=()
+results=()
+
+# A miss of an own check fails unless signoff/pending lists its key
+own_check() {
+  local key=$1
+  shift
+  echo "=== $key: $*"
+  if "$@" >"$out/$key.log" 2>&1; then
+    tail -n 8 "$out/$key.log"
+    results+=("PASS  $key")
+    return 0
+  fi
+  tail -n 30 "$out/$key.log"
+  if grep -Eq "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    results+=("OPEN  $key (signoff/pending)")
+  else
+    results+=("FAIL  $key")
+    failed+=("$key")
+  fi
+}
+
+# A sign-off run passes as SIGNOFF PASS, stays open as SIGNOFF OPEN
+signoff_level() {
+  local name=$1
+  echo "=== $name: signoff run signoff/$name.toml"
+  signoff run "signoff/$name.toml" -j 4 >"$out/$name.log" 2>&1
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "$out/$name.log" | tail -n 1)
+  echo "${verdict:-no verdict}"
+  case $verdict in
+    "SIGNOFF PASS"*) results+=("PASS  signoff $name") ;;
+    "SIGNOFF OPEN"*) results+=("OPEN  signoff $name (signoff/pending)") ;;
+    *) results+=("FAIL  signoff $name"); failed+=("signoff-$name") ;;
+  esac
+}
+
+# ======================================================================
+# Layouts
+# ======================================================================
+
+# Both levels from RTL to GDS, the partition's views for the top, the
+# routed pictures and the top's feed points
+if ! make --no-print-directory gds-port abstract-port gds-top picture-final check-sources >"$out/layout.log" 2>&1; then
+  tail -n 30 "$out/layout.log"
+  echo "SIGNOFF SCRIPT FAIL: the layouts did not build"
+  exit 1
+fi
+
+# ======================================================================
+# Sign-off, one whole run at a time, the partition first
+# ======================================================================
+
+signoff_level bejar_port
+signoff_level bejar_p2p
+
+# ======================================================================
+# Own checks on the signed-off layouts
+# ======================================================================
+
+own_check flat_timing make --no-print-directory -j 4 flat-timing
+own_check clock_trees make --no-print-directory clock-trees
+own_check slvt_share make --no-print-directory slvt-share
+own_check hold_buffers make --no-print-directory hold-buffers
+own_check port_utilization make --no-print-directory utilization
+own_check port_scan_shift make --no-print-directory scan-port SCAN_STAGE=6_final
+own_check top_scan_shift make --no-print-directory scan-top SCAN_STAGE=6_final
+own_check reset_x make --no-print-directory reset-x
+own_check fabric_bench make --no-print-directory fabric-test
+
+# ======================================================================
+# Summary
+# ======================================================================
+
+printf '%s\n' "${results[@]}" | tee "$out/summary.txt"
+if ((${#failed[@]})); then
+  echo "SIGNOFF SCRIPT FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "SIGNOFF SCRIPT DONE: every miss is listed in signoff/pending"

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# utilization.tcl: partition utilization of the routed layout
+# ----------------------------------------------------------------------
+
+# Run in openroad from the project root with OUT, the partition's
+# sign-off folder. The partition is sized for 58% and held within 3
+# points of it, measured as the floorplan check measures the placement.
+set target_pct    58.0
+set tolerance_pct 3.0
+
+if {[catch {
+  set database $::env(OUT)/layout/final.odb
+  if {![file readable $database]} { error "missing $database" }
+  read_db $database
+  set block [ord::get_db_block]
+  if {[$block getName] ne "bejar_port"} { error "[$block getName] is not the partition" }
+
+  # Standard cells with taps, over the core less any macro
+  set cell_area  0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core      [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] - $macro_area}]
+  if {$core_area <= 0} { error "the layout has no core" }
+
+  set utilization_pct [expr {100.0 * $cell_area / $core_area}]
+  puts [format "%-24s %8.1f um2" cell_area $cell_area]
+  puts [format "%-24s %8.1f um2" core_area $core_area]
+  puts [format "%-24s %7.1f%% (target %.0f%% +- %.0f points)" utilization $utilization_pct $target_pct $tolerance_pct]
+  if {abs($utilization_pct - $target_pct) > $tolerance_pct} { error "utilization off the target" }
+} message]} {
+  puts "error: $message"
+  puts FAIL
+  exit 1
+}
+puts PASS
+exit 0
