@@ -77,3 +77,57 @@ equiv-port: $(EQUIV_PORT)/job.yaml $(EQUIV_INPUTS)/reference.v $(EQUIV_INPUTS)/n
 	echo "equiv-port: $${verdict:-no verdict}"; \
 	echo "equiv-port: exit $$status, log $(EQUIV_PORT)/eqcheck.log"; \
 	[ $$status -eq 0 ] && [ -n "$$verdict" ]
+
+# ======================================================================
+# Routed top
+# ======================================================================
+
+EQUIV_ROUTED     := build/flow/bejar_p2p
+EQUIV_TOP        := build/equiv/bejar_p2p
+EQUIV_TOP_INPUTS := $(EQUIV_TOP)/inputs
+
+.PHONY: equiv-top
+
+# The register files come last, after the cells that set the units
+EQUIV_MACROS := $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
+
+# The partition is a box of its own, proved by equiv-port
+$(EQUIV_TOP_INPUTS)/reference.v $(EQUIV_TOP_INPUTS)/reference.v.boxes &: rtl/bejar_pkg.sv \
+                                                                      $(wildcard rtl/lib/*.sv rtl/top/*.sv) \
+                                                                      rtl/port/bejar_port.sv
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top bejar_p2p $(addprefix --lib ,$(EQUIV_LIBERTY) $(EQUIV_MACROS)) \
+	  --blackbox bejar_port --remove-port scan_out \
+	  --threads $(THREADS) --findings $(@D)/reference.findings -o $(@D)/reference.v $^ \
+	  > $(EQUIV_TOP)/reference.log 2>&1 || { tail -20 $(EQUIV_TOP)/reference.log; false; }
+	@grep -Ev '^(wire|memory|module|file|box) ' $(@D)/reference.findings || true
+
+$(EQUIV_TOP)/bejar_p2p.v $(EQUIV_TOP_INPUTS)/netlist.v &: $(EQUIV_ROUTED)/6_final.odb tools/equiv_netlist.tcl
+	@mkdir -p $(EQUIV_TOP_INPUTS)
+	DATABASE=$< NETLIST=$(EQUIV_TOP)/bejar_p2p.v CHECKED_NETLIST=$(EQUIV_TOP_INPUTS)/netlist.v \
+	  $(call layout,tools/equiv_netlist.tcl,$(EQUIV_TOP)/netlist.log)
+
+# The search stops itself at EQUIV_TOP_BUDGET seconds or EQUIV_TOP_MEMORY
+# gigabytes, and both end in exit 2.
+EQUIV_TOP_BUDGET := 900
+EQUIV_TOP_MEMORY := 11
+
+$(EQUIV_TOP)/job.yaml: tools/equiv_top.yaml tools/equiv.mk | $(EQUIV_ROUTED)/6_final.odb
+	@mkdir -p $(@D)
+	liberty=$$(realpath -e $(EQUIV_LIBERTY) $(EQUIV_MACROS) | sed "s/.*/'&'/" | paste -sd, -) && \
+	hints=$$(realpath -e $(EQUIV_ROUTED)/stages) && \
+	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@BUDGET@|$(EQUIV_TOP_BUDGET)|" -e "s|@MEMORY@|$(EQUIV_TOP_MEMORY)|" $< > $@
+
+EQUIV_TOP_LIMIT := 1200
+
+equiv-top: $(EQUIV_TOP)/job.yaml $(EQUIV_TOP_INPUTS)/reference.v $(EQUIV_TOP_INPUTS)/netlist.v
+	@rm -f $(EQUIV_TOP)/report.json
+	@( cd -P $(EQUIV_TOP) && exec timeout $(EQUIV_TOP_LIMIT) $(EQUIV) --config job.yaml ) \
+	  > $(EQUIV_TOP)/eqcheck.log 2>&1; \
+	status=$$?; \
+	verdict=$$(sed -n 's/.*\] Verdict: /Verdict: /p' $(EQUIV_TOP)/eqcheck.log); \
+	if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then tail -20 $(EQUIV_TOP)/eqcheck.log; fi; \
+	echo "equiv-top: $${verdict:-no verdict}"; \
+	echo "equiv-top: exit $$status, log $(EQUIV_TOP)/eqcheck.log"; \
+	[ $$status -eq 0 ] && [ -n "$$verdict" ]
