@@ -23,6 +23,9 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
 # $(call layout,SCRIPT,LOG): one stage of the layout
 layout = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
 
+# The router's own repair of a routed layout, sourced by the top's repair stage
+export ROUTED_REPAIR := tools/routed_repair.tcl
+
 # $(call layout_wide,SCRIPT,LOG): a layout stage on ROUTE_THREADS threads
 layout_wide = laypnr -threads $(ROUTE_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
 
