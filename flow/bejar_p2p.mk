@@ -81,7 +81,7 @@ $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef &: $(TOP_BUILD)/route.stamp
 	$(call layout_wide,flow/bejar_p2p/route.tcl,$(@D)/6_route.log)
 
 # Repair on the extracted wires and routing of what it changed
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(PORT_FAST) $(TOP_SCRIPTS)                         flow/corners.tcl flow/clock_arrivals.tcl flow/bejar_p2p/eco.tcl FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(PORT_FAST) $(TOP_SCRIPTS)                         flow/corners.tcl flow/clock_arrivals.tcl flow/bejar_p2p/eco.tcl $(ROUTED_REPAIR) FORCE
 	$(stamp)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/eco.stamp

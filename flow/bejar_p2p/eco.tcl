@@ -67,6 +67,12 @@ global_route -end_incremental
 
 detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
 
+# A router's own repair on extracted wires, where the tools provide one,
+# mends the few slews that detours leave behind
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+  source $::env(ROUTED_REPAIR)
+}
+
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
