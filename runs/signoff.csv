@@ -1,15 +1,15 @@
 name,figure,value
 bejar_port,bench_port_rate_pct,100
-bejar_port,cell_area_um2,4149.53
-bejar_port,core_area_um2,6345.8
-bejar_port,die_area_um2,6695.95
+bejar_port,cell_area_um2,4105.55
+bejar_port,core_area_um2,6349.74
+bejar_port,die_area_um2,6700.01
 bejar_port,excepted_endpoints,4792
 bejar_port,exceptions,28
-bejar_port,hold_slack_ns,0.009328
+bejar_port,hold_slack_ns,0.009378
 bejar_port,max_delays_ns,11.1889
 bejar_port,period_ns,0.888889
-bejar_port,power_mw,9.36291
-bejar_port,setup_slack_ns,0.00527
-bejar_port,synth_cells,16406
-bejar_port,timed_endpoints,33023
-bejar_port,wire_length_um,160301
+bejar_port,power_mw,9.39615
+bejar_port,setup_slack_ns,0.014067
+bejar_port,synth_cells,16443
+bejar_port,timed_endpoints,33024
+bejar_port,wire_length_um,153620

@@ -67,6 +67,7 @@ signoff_level bejar_p2p
 # Own checks on the signed-off layouts
 # ======================================================================
 
+own_check top_equivalence make --no-print-directory equiv-top
 own_check flat_timing make --no-print-directory -j 4 flat-timing
 own_check clock_trees make --no-print-directory clock-trees
 own_check slvt_share make --no-print-directory slvt-share

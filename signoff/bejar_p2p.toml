@@ -160,9 +160,9 @@ reason = "register reset pin, synchronized into reg_clk and core_clk"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_regs.u_core_reset.first_stage", "u_regs.u_core_reset.second_stage", "u_core_reset.first_stage", "u_core_reset.second_stage"]
+to     = ["u_regs.u_core_reset.first_stage", "u_regs.u_core_reset.second_stage"]
 modes  = ["func"]
-reason = "core reset pin, synchronized into reg_clk, and the fabric's reset synchronizer that follows it"
+reason = "core reset pin, synchronized into reg_clk; the fabric's reset synchronizer follows the generation (next entry)"
 
 [[crossing]]
 scheme = "reset"
@@ -170,6 +170,13 @@ from   = ["u_regs.core_reset_held", "u_regs.u_core_reset.second_stage"]
 to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes  = ["func"]
 reason = "the fabric's reset is released from reg_clk once the tag generation has advanced"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_reg_n"]
+to     = ["u_cfg_core.cpl_timeout", "u_cfg_core.engine_id", "u_cfg_core.tag_gen"]
+modes  = ["func"]
+reason = "structural only: synthesis merged the core receiver's reset synchronizer bypass (second stage OR scan_mode AND raw reset) into the receiver's logic, so with scan_mode held at 0 the raw reset still shows on gates that it cannot switch; the top's equivalence proof with scan_mode 0 (make equiv-top) holds the netlist to the RTL, where the raw reset reaches these registers only through the synchronizer's clears"
 
 [[crossing]]
 scheme = "other"
