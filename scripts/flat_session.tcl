@@ -120,7 +120,10 @@ trace add execution source leave adapt_arrivals
 
 # A bound that the top sets to a partition pin ends there in the top's own
 # timing. Flat, the path runs on to a register inside, so such a pin is
-# taken as a -through point of the same exception.
+# taken as a -through point of the same exception. A raw reset pin's bound
+# covers its way to the synchronizers' clears, as inside the partition; in
+# shift the raw reset also drives the domain through the synchronizers'
+# bypass, which neither level bounds.
 proc on_partition_pin {pin} {
   expr {[llength $::partitions] && [regexp {^u_port[0-3]/[^/]+$} [get_full_name $pin]]}
 }
@@ -139,8 +142,13 @@ proc through_partition_pins {command args} {
   if {[llength $ends]} {
     uplevel 1 [list ::flat::$command {*}[lreplace $args $at $at+1 -to $ends]]
   }
-  if {[llength $inside]} {
-    uplevel 1 [list ::flat::$command {*}[lreplace $args $at $at+1 -through $inside]]
+  set resets [lsearch -all -inline -regexp [lmap pin $inside { get_full_name $pin }] {/(rst_core_n|rst_pclk_n)$}]
+  set others [lsearch -all -inline -not -regexp [lmap pin $inside { get_full_name $pin }] {/(rst_core_n|rst_pclk_n)$}]
+  if {[llength $resets]} {
+    uplevel 1 [list ::flat::$command {*}[lreplace $args $at $at+1 -through [get_pins $resets] -to [all_registers -async_pins]]]
+  }
+  if {[llength $others]} {
+    uplevel 1 [list ::flat::$command {*}[lreplace $args $at $at+1 -through [get_pins $others]]]
   }
 }
 namespace eval ::flat {}
