@@ -236,4 +236,28 @@ L3   With a minimum input delay of 0, hold at FF on     minor     Core-side inpu
      the registered core-side inputs needed more                  40 ps after the edge, a top flip-
      delay than setup at SS left, by up to 53 ps.                 flop's clock-to-output and a
                                                                   repeater. Partition sign-off, P7.
+L4   The partitions' registers see pclk about 200 ps    serious   Leg A's partitions stand over a hold
+     after the root port, so every root-port input                channel of 32 rows (specification,
+     needs about 140 ps of delay for hold at SS. Leg A            section 2.5). Hold repair then adds
+     had no rows below its partitions, and the first              about 4% of the top's cell area, and
+     global route of the top overflowed along the                 global routing passes (runs T4, T6).
+     south edge (725% of capacity).
+L5   The tag generation's edge detector sampled the     serious   The edge is found on a two-flop copy
+     core reset synchronizer's output, which falls                of that output, which also stretches
+     with the raw reset at any time, in two flops with            a short pulse. Found by the crossings
+     different delays. A core reset near a reg_clk                check of the top (run T7). The race
+     edge could leave the generation unchanged.                   itself is not simulated; the bench's
+                                                                  reset_core run passes.
+L6   The broadcast's port-alive mask falls with a port  serious   The mask is taken through a two-flop
+     reset at any time and steers the loading of the              copy. Found by reading the RTL after
+     configuration word, so a word could load in part.            L5. No check shows the race; the
+                                                                  bench's reset_port run passes.
+L7   Synthesis built the reset synchronizer's scan      minor     The bypass is an OR of the second
+     bypass as a consensus gate that keeps the raw                stage with scan_mode and the raw
+     reset connected, so 601 synchronous-reset flops              reset, the same function since a low
+     of the register block showed as crossings from               input clears both stages. Crossings
+     rst_reg_n.                                                   check of the top (run T7).
+L8   Three of the four mirrored data columns left       serious   Each mirrored column stands at the
+     3,086 spacing faults at their pins after detailed            track offset of the clean one. The
+     routing, against none at the fourth (run T5).                top routes with no fault (run T6).
 ===  =================================================  ========  =====================================

@@ -84,10 +84,10 @@ its core-side pins on its west edge, and is placed as follows.
 ==========  ==================  ===========  =====================  ===========================  =============================
 Instance    Origin (um)         Orientation  Place                  pclk pins face               Core pins face
 ==========  ==================  ===========  =====================  ===========================  =============================
-u_port0     (155.088, 1.152)    R0           leg A, at the elbow    south die edge               the elbow
-u_port1     (256.338, 1.152)    MY           leg A, far end         south die edge               end channel, then leg A spine
-u_port2     (1.170, 186.432)    MY           leg B, at the elbow    channel from the west edge   leg B spine
-u_port3     (1.170, 273.444)    R180         leg B, far end         channel from the west edge   leg B spine
+u_port0     (155.088, 9.792)    R0           leg A, at the elbow    hold channel, south edge     the elbow
+u_port1     (256.320, 9.792)    MY           leg A, far end         hold channel, south edge     end channel, then leg A spine
+u_port2     (1.152, 186.432)    MY           leg B, at the elbow    channel from the west edge   leg B spine
+u_port3     (1.152, 273.444)    R180         leg B, far end         channel from the west edge   leg B spine
 ==========  ==================  ===========  =====================  ===========================  =============================
 
 Each leg has a spine along its notch side. The spine carries the partitions'
@@ -117,13 +117,13 @@ Item                                                 Value
 ===================================================  ======================
 Cells after synthesis                                about 16,500
 Flip-flops (all scan flip-flops)                     7,789
-Cells after placement                                17,491
-Core                                                 87.05 x 72.90 um
-Outline                                              89.21 x 75.06 um
-Utilization at placement                             59.4%
+Cells after placement                                18,060
+Core                                                 87.10 x 72.90 um
+Outline                                              89.26 x 75.06 um
+Utilization at placement                             60.3%
 ===================================================  ======================
 
-The 89.21 um south edge carries the pclk side's 845 pins on M3 alone, which is
+The 89.26 um south edge carries the pclk side's 845 pins on M3 alone, which is
 about 34% of its tracks. The 75.06 um west edge carries the 761 core-side,
 ``cfg_`` and scan pins on M4 alone, which is about 49% of its tracks. One layer
 an edge keeps every pin of a mirrored copy on the top's tracks as well. The
@@ -203,13 +203,36 @@ Leg B spine               about 1,520       M3, M5, M7, with       54
                                             repeater rows
 ========================  ================  =====================  ==========
 
-Both legs are as wide as the elbow. The partition's 75.06 um height leaves leg
-A's spine about 79 um, and its 89.21 um width leaves leg B's spine about 65 um,
-so both spines have more than they need. Along leg A the elbow, ``u_port0``, the
+Leg A's partitions stand 8.64 um above the core's south edge, over a hold
+channel of 32 rows. The partitions' registers see pclk about 200 ps after the
+root port (section 14), so every root-port input takes delay cells for hold,
+and on leg A these need rows between the port pins and the partition's pins.
+Leg B's pclk channels hold its ports' delay cells. Both legs are as wide as the
+elbow. The partition's 75.06 um height and the hold channel leave leg A's spine
+about 70 um, and its 89.26 um width leaves leg B's spine about 65 um, so both
+spines have what they need. Along leg A the elbow, ``u_port0``, the
 gap, ``u_port1``, the end channel and the core margin make up the 366.66 um of
 the bounding box, and along leg B the elbow, a pclk channel, ``u_port2``, the
 gap, ``u_port3`` and a pclk channel make up its 380.16 um on the placement grid.
 Only the gaps lie between two partitions.
+
+2.6 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline below follows from the partition at 58% utilization and from the
+elbow's contents, and is fixed with the RTL (README, section 2). The die area
+is the L, that is the bounding box less the notch.
+
+===============================  =====================================
+Item                             Value
+===============================  =====================================
+Bounding box                     366.66 x 380.16 um
+Notch corner                     (154.98, 154.98) um
+Die area (the L)                 91,723 um2
+Partition outline                89.26 x 75.06 um, four copies
+Partition utilization, placed    60.3% (cells and taps over the core)
+Elbow                            154.98 x 154.98 um, 28 macros
+===============================  =====================================
 
 3 Port partition
 ----------------
@@ -822,7 +845,22 @@ grant and head-pointer loop has only +73 ps, which an early read clock would
 fail.
 
 Each offset's routed value is compared with its planned value at sign-off of the
-top.
+top. The routed values below are the arrivals at SS in run T9, against the mean
+arrival of every balanced register of both levels read flat (313.2 ps).
+
+=======================  ====  ============  =================
+Endpoints                Pins  Planned       Routed at SS
+=======================  ====  ============  =================
+rclk, data macros        16    -80 ps        -84 to -62 ps
+rclk, tag macros         4     -80 ps        -82 to -64 ps
+rclk, header macros      8     balanced      -16 to +17 ps
+wclk, all macros         28    -60 ps        -69 to -46 ps
+=======================  ====  ============  =================
+
+The tree builder takes the planned offsets as latencies on the macros' clock
+pins and builds them as skew. At FF the same pins read 34 to 55 ps early for
+the data read clocks and 23 to 46 ps for the write clocks, against a mean of
+203.6 ps.
 
 13.2 Scan
 ~~~~~~~~~
@@ -899,6 +937,17 @@ paths at SS are the issue loop into the header RAM's read address, the refill
 from the RAM output to the head register, the crossbar into the RAM's write
 data, the 44-bit window compares and the far partition's spine crossing. Long
 paths are fixed in the RTL before the outline is frozen.
+
+The top's sign-off counts the root ports' budgets from the clock port, because
+the partitions' registers lie inside their timing views. Those registers see
+pclk about 200 ps after the port at SS, 27 to 50 ps in the top's buffer and
+wire and about 165 ps inside the partition, so with a minimum input delay of 0
+every root-port input needs delay cells for hold at the top. On the fastest
+inputs these take about 290 ps at SS. Timed flat, the same budgets count from
+the partitions' registers, and the delay cells then spend the 150 ps that the
+partition leaves to the top's buffer and wire and more. The two readings of
+one budget do not agree, and a few root-port and scan inputs miss flat setup
+at SS (README, section 2).
 
 Setup and hold must be met in both modes at each level and flat. SLVT cells are
 at most 25% of the cells at each level, and hold buffers take under 10% of the

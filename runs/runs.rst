@@ -19,10 +19,22 @@ T3     bejar_p2p    265a4aa     placement       -35.0 ps    -744 ps     n/m     
 P5     bejar_port   ceb3735     sign-off        -83.2 ps    -8983 ps    -1.6 ps   0      0            3,966 um2, 19,341 cells
 P7     bejar_port   610d436     sign-off        +2.3 ps     0           -5.0 ps   0      0 (router)   4,157 um2 (66%)
 P8     bejar_port   9061476     sign-off        +5.3 ps     0           +9.3 ps   0      0            4,150 um2 (65.8%)
+P9     bejar_port   fb25e4e     sign-off        +14.1 ps    0           +9.4 ps   0      0            4,106 um2 (65.1%)
+T4     bejar_p2p    ac12030     global route    n/m         n/m         n/m       725%   n/m          14,571 um2, 4.0% hold cells
+T5     bejar_p2p    fb25e4e*    routed          met (flow)  0           met       0      3,086        n/r
+T6     bejar_p2p    a7a45af     routed          met (flow)  0           met       0      0            14,537 um2, 3.6% hold cells
+T7     bejar_p2p    a12e02e     routed, repair  met (flow)  0           met       0      0            n/r
+P10    bejar_port   c4d40ad     sign-off        +14.1 ps    0           +9.4 ps   0      0            4,106 um2 (65.1%), PASS
+T8     bejar_p2p    a7a45af     sign-off, part  n/m         n/m         n/m       0      n/m          layout T6, stopped early
+T9     bejar_p2p    c4d40ad     sign-off        see record  see record  see rec.  0      0            15,240 um2, layout T7
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
-P5 and P7 are routed, and their WNS, TNS and hold are the sign-off
-command's at SS (setup) and FF (hold). P7 ran the sign-off command's slack,
+P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
+command's at SS (setup) and FF (hold). P9 is the partition with the changed
+reset synchronizer; every check passed but the record, whose figures were
+then taken into runs/signoff.csv. T5 ran with the hold channel of a7a45af
+but without its placement of the mirrored register-file columns (marked *).
+"met (flow)" is the flow's own extraction at SS and FF, not the sign-off's. P7 ran the sign-off command's slack,
 clocks and electrical checks only, after structure, crossings, equivalence
 and the rest had passed on the same constraints (run P6, not kept as a row
 because it was superseded by P7's hold margin). The overflow of T1 comes from
@@ -36,6 +48,8 @@ Run    Commit      Bench                            Result
 =====  ==========  ===============================  ============================================
 F1     265a4aa     fabric unit bench, five runs     all pass, latency 7 cycles, issue 1.000
 B1     265a4aa     top bench, twelve runs           all pass, port_rate_pct 100.00
+F2     aa06d7d     fabric unit bench, five runs     all pass, latency 7 cycles, issue 1.000
+B2     c4d40ad     top bench in sign-off run T9     all pass, port_rate_pct 100, coverage 99.4% lines, 99.1% branches
 =====  ==========  ===============================  ============================================
 
 Records:
@@ -50,3 +64,7 @@ Records:
   sign-off and the fixes of its core-side input budgets (P5, P7).
 - ``p8_partition_signoff_pass.rst``: the scan input budget and hold margin
   that closed the partition's sign-off (P8, SIGNOFF PASS).
+- ``t4_top_routing.rst``: the top's clock trees, hold channel, register-file
+  columns on track and the repair stage on extracted wires (T4 to T7).
+- ``t9_top_signoff.rst``: the top's sign-off runs and the project's own
+  checks on them (T8, T9).
