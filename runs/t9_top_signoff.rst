@@ -41,6 +41,26 @@ It ran with six jobs. Its lines, with the notes left out::
             note: 177807 markers lie in 15 rules that stock blocks break too,
             and are not judged
     PASS  grid         7 of 7 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1372 ports meet logic with no buffer or pad
+            between: p0_host_data[0], p0_host_data[100], ... and 1367 more
+    PASS  slack        42 of 42 items passed
+            note: timed by the project's Liberty views as given, not flat:
+            bejar_port
+    PASS  corners      11 of 11 items passed
+
+The placement, macros, routing, ir, clocks, sdc, constrained, exceptions,
+levels, goals and record checks had not reported after 2 hours 35 minutes,
+while the timing audit of shift at SS ran on one thread; they are not judged
+here, and the IR drop from the chip grid's via points is not known yet.
+
+Setup and hold are met in both modes at SS, TT and FF. The worst top-level
+slacks are +239.7 ps setup and +41.8 ps hold in func at SS, and +7.6 ps hold
+at FF in both modes. The top's outputs that the partitions drive have no
+buffer at the port, since the top's placement buffers none of its ports; the
+fix (buffer_ports on the outputs at placement) has not been run yet.
 
 The kernel's log shows both readers of the whole top's RTL killed for
 memory in T9, at 18 and 28 GB while they ran side by side, and at 38 GB in
