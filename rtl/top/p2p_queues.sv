@@ -63,6 +63,17 @@ module p2p_queues (
   localparam int DATA_SLOT   = DATA_Q_P + DATA_Q_NP + DATA_Q_CPL;
   localparam int ORDER_SLOTS = HDR_Q_NP + HDR_Q_CPL;
 
+  // Each queue's number of entries as a constant table, for the bounds of
+  // the loops over a queue's entries: with a function call in the bound,
+  // one RTL reader took over 2.5 GB for one such loop alone, and ran out
+  // of memory on the whole top. Synthesis gives the same netlist.
+  localparam int HEADER_SIZE [9] = '{HDR_Q_P, HDR_Q_NP, HDR_Q_CPL,
+                                     HDR_Q_P, HDR_Q_NP, HDR_Q_CPL,
+                                     HDR_Q_P, HDR_Q_NP, HDR_Q_CPL};
+  localparam int DATA_SIZE [9]   = '{DATA_Q_P, DATA_Q_NP, DATA_Q_CPL,
+                                     DATA_Q_P, DATA_Q_NP, DATA_Q_CPL,
+                                     DATA_Q_P, DATA_Q_NP, DATA_Q_CPL};
+
   function automatic int header_size(int q);
     case (q % 3)
       0:       return HDR_Q_P;
@@ -427,7 +438,7 @@ module p2p_queues (
 
   always_ff @(posedge core_clk) begin
     for (int q = 0; q < 9; q++) begin
-      for (int e = 0; e < header_size(q); e++) begin
+      for (int e = 0; e < HEADER_SIZE[q]; e++) begin
         if (header_in[q] && header_tail[q] == 6'(header_first(q) + e)) begin
           entry_credits[header_first(q) + e] <= word_credits[q / 3];
         end
@@ -482,7 +493,7 @@ module p2p_queues (
       next_credits[q] = '0;
       head_blocked[q] = 1'b0;
       next_blocked[q] = 1'b0;
-      for (int e = 0; e < header_size(q); e++) begin
+      for (int e = 0; e < HEADER_SIZE[q]; e++) begin
         int  here;
         int  after;
 
@@ -508,7 +519,7 @@ module p2p_queues (
 
   always_ff @(posedge core_clk) begin
     for (int q = 0; q < 9; q++) begin
-      for (int e = 0; e < data_size(q); e++) begin
+      for (int e = 0; e < DATA_SIZE[q]; e++) begin
         if (data_in[q] && data_tail[q] == 7'(data_first(q) + e)) begin
           entry_abort[data_first(q) + e] <= slot_abort[q / 3];
         end
@@ -523,7 +534,7 @@ module p2p_queues (
     for (int q = 0; q < 9; q++) begin
       stream_available = stream_available | (stream_queue[q] && data_available[q]);
       stream_address   = stream_address | (stream_queue[q] ? data_head[q] : 7'd0);
-      for (int e = 0; e < data_size(q); e++) begin
+      for (int e = 0; e < DATA_SIZE[q]; e++) begin
         stream_abort = stream_abort
                        | (stream_queue[q] && data_head[q] == 7'(data_first(q) + e) && entry_abort[data_first(q) + e]);
       end
