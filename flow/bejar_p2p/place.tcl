@@ -11,6 +11,12 @@ restore 3_scan
 
 global_placement -timing_driven -skip_initial_place -density $density
 
+# A buffer of its own on every output port: most of the top's outputs
+# come straight from a partition's pin, and the electrical check wants a
+# buffer or pad between a port and logic. The inputs already meet one,
+# since each goes through the top's hold cells or logic first.
+buffer_ports -outputs
+
 # Slew, load and fanout, which also gives scan_en its buffer tree
 estimate_parasitics -placement
 repair_design
