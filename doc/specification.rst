@@ -976,6 +976,16 @@ pclk cycle over four disjoint pairs that cross the elbow (0 to 2, 1 to 3, 2 to 0
 and 3 to 1). header_latency_cycles is the header latency of section 4.1, with
 beats arriving at pclk rate and random phase.
 
+The top bench also holds the design to bounds of its own, where this
+specification states a behaviour without a figure. They are the bench's, not
+targets of the block:
+
+- Round robin (section 4.3): while a source's TLP waits at a destination for
+  more than 50 ns, at most four TLPs of other sources may leave for that
+  destination before it. The design reaches two.
+- Core reset (section 8.3): rx_ready is low at a TLP boundary from the fourth
+  pclk cycle after rst_core_n falls.
+
 The ordering, credit and tag protocol and the issue pipeline are model-checked
 in Murphi (sections 15.2 and 15.3). Each counterexample found by a model has a
 test, and the runs that cover each review finding and each counterexample are
