@@ -260,4 +260,14 @@ L7   Synthesis built the reset synchronizer's scan      minor     The bypass is 
 L8   Three of the four mirrored data columns left       serious   Each mirrored column stands at the
      3,086 spacing faults at their pins after detailed            track offset of the clean one. The
      routing, against none at the fourth (run T5).                top routes with no fault (run T6).
+L9   1,372 of the top's outputs came straight from the  minor     Every output gets a buffer after
+     partitions' pins, with no buffer at the port                 global placement (layout T10, run
+     (run T9).                                                    T11). Two inputs, rst_core_n and
+                                                                  rst_p0_n, still reach logic bare in
+                                                                  T11: open.
+L10  The top's grid drops 3.5% at the elbow's register  serious   Open. A trial outside the flow read
+     files against 2% (run T11). The specification's              1.71% with M5 and M6 straps twice as
+     estimate fed every M7 strap, where only one in               dense and 1.6 um M7 straps on the via
+     four per net carries a via point, and left out               points' columns; not yet routed.
+     the spread on M6.
 ===  =================================================  ========  =====================================

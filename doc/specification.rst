@@ -946,8 +946,8 @@ every root-port input needs delay cells for hold at the top. On the fastest
 inputs these take about 290 ps at SS. Timed flat, the same budgets count from
 the partitions' registers, and the delay cells then spend the 150 ps that the
 partition leaves to the top's buffer and wire and more. The two readings of
-one budget do not agree, and a few root-port and scan inputs miss flat setup
-at SS (README, section 2).
+one budget do not agree, and in layout T10 one root-port input, p2_rx_valid,
+misses flat setup at SS by 0.3 ps (README, section 2).
 
 Setup and hold must be met in both modes at each level and flat. SLVT cells are
 at most 25% of the cells at each level, and hold buffers take under 10% of the

@@ -27,6 +27,9 @@ T7     bejar_p2p    a12e02e     routed, repair  met (flow)  0           met     
 P10    bejar_port   c4d40ad     sign-off        +14.1 ps    0           +9.4 ps   0      0            4,106 um2 (65.1%), PASS
 T8     bejar_p2p    a7a45af     sign-off, part  n/m         n/m         n/m       0      n/m          layout T6, stopped early
 T9     bejar_p2p    c4d40ad     sign-off        see record  see record  see rec.  0      0            15,240 um2, layout T7
+T10    bejar_p2p    7cb323b     routed, repair  met (flow)  0           met       0      0            output port buffers
+T11    bejar_p2p    7cb323b     sign-off        see record  see record  see rec.  0      0            15,554 um2, layout T10
+P11    bejar_port   7c5585c     sign-off        +14.1 ps    0           +9.4 ps   0      0            layout of P10, PASS
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -41,6 +44,12 @@ because it was superseded by P7's hold margin). The overflow of T1 comes from
 a trial global route outside the flow. "n/m"
 means not measured at that stage, and "n/r" not recorded.
 
+T11b and T11c are runs of some of the sign-off command's checks on layout T10:
+the function checks with the stronger top bench (commit 7c5585c), and the
+levels check after P11. P11 repeats P10's whole run on the same layout after
+the top's bench and queue unit, which the partition's bench includes, had
+changed.
+
 The function runs below measure the specification's throughput and latency.
 
 =====  ==========  ===============================  ============================================
@@ -50,6 +59,7 @@ F1     265a4aa     fabric unit bench, five runs     all pass, latency 7 cycles, 
 B1     265a4aa     top bench, twelve runs           all pass, port_rate_pct 100.00
 F2     aa06d7d     fabric unit bench, five runs     all pass, latency 7 cycles, issue 1.000
 B2     c4d40ad     top bench in sign-off run T9     all pass, port_rate_pct 100, coverage 99.4% lines, 99.1% branches
+B3     7c5585c     top bench in run T11b            all pass, mutants 29 of 30 and 17 of 20 control, coverage as B2
 =====  ==========  ===============================  ============================================
 
 Records:
@@ -68,3 +78,6 @@ Records:
   columns on track and the repair stage on extracted wires (T4 to T7).
 - ``t9_top_signoff.rst``: the top's sign-off runs and the project's own
   checks on them (T8, T9).
+- ``t11_top_signoff.rst``: the top with port buffers, its whole sign-off run,
+  the function checks with the stronger bench and the own checks (T10, T11,
+  T11b).
