@@ -265,7 +265,7 @@ L9   1,372 of the top's outputs came straight from the  minor     Every output g
      (run T9).                                                    T11). Two inputs, rst_core_n and
                                                                   rst_p0_n, still reach logic bare in
                                                                   T11: open.
-L10  The top's grid drops 3.5% at the elbow's register  serious   Open. A trial outside the flow read
+L10  The top's grid drops 3.5% at the elbow's register  serious   Open. Trial X1, outside the flow, read
      files against 2% (run T11). The specification's              1.71% with M5 and M6 straps twice as
      estimate fed every M7 strap, where only one in               dense and 1.6 um M7 straps on the via
      four per net carries a via point, and left out               points' columns; not yet routed.

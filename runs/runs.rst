@@ -50,6 +50,10 @@ levels check after P11. P11 repeats P10's whole run on the same layout after
 the top's bench and queue unit, which the partition's bench includes, had
 changed.
 
+T12 and X1 are trials whose scripts are not committed: T12 a top layout
+that also buffers the inputs left bare (electrical and slack checks only),
+X1 the sign-off's IR solver run on copies of layout T10 with other grids.
+
 The function runs below measure the specification's throughput and latency.
 
 =====  ==========  ===============================  ============================================

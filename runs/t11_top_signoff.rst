@@ -115,23 +115,23 @@ Three checks failed or stayed open in T11:
   whole sign-off.
 - The IR check found 3.53% of static drop on VDD and 3.18% on VSS against
   the top's 2%, at register files of the elbow. Elsewhere the drop stays
-  mostly under 0.7% (20 um tiles of VDD.voltage.csv). The IR run draws
-  about 331 mW: each register file counts its Liberty power at the
-  workload's activity (6.3 mW per 128x64, 6.2 mW per 64x64, from the power
-  check) with the limits' macro power added on top (3.0 and 2.0 mW), so
-  9.3 and 8.2 mW, where the requirements state 3.0 and 2.0 mW for IR and
-  the specification's estimate (section 12) assumed 92 mW for the whole
-  elbow. A trial outside the flow (the same solver on a copy of T10, which
-  reproduced 24.7 and 22.3 mV exactly) split the worst VDD path into 11.6 mV
-  on M6, 6.5 mV on the fed M7 strap, 2.9 mV in V6 arrays and about 4 mV
-  into the macro. The specification's estimate takes every M7 strap as fed,
-  where only one in four per net carries a via point at the 20 um pitch,
-  and leaves out the spread on M6. With the requirements' macro power the
-  present grid would read about 2.03% (VDD) and 1.90% (VSS) in that trial.
-  M6 straps every 2 um, 1.6 um M7 straps on the via points' columns and M5
-  straps twice as dense brought the trial to 1.71% and 1.65% at the full
-  331 mW, at about twice the M5 and M6 tracks and 36% of M7's; that grid has
-  not been through routing or sign-off.
+  mostly under 0.7% (20 um tiles of VDD.voltage.csv). The IR run draws about
+  331 mW: each register file counts its Liberty power at the workload's
+  activity (6.3 mW per 128x64, 6.2 mW per 64x64, from the power check) with
+  the limits' macro power added on top (3.0 and 2.0 mW), so 9.3 and 8.2 mW,
+  where the requirements state 3.0 and 2.0 mW for IR and the specification's
+  estimate (section 12) assumed 92 mW for the whole elbow. Trial X1, outside
+  the committed flow (the same solver on a copy of T10, which reproduced
+  24.7 and 22.3 mV exactly) split the worst VDD path into 11.6 mV on M6, 6.5
+  mV on the fed M7 strap, 2.9 mV in V6 arrays and about 4 mV into the macro.
+  The specification's estimate takes every M7 strap as fed, where only one
+  in four per net carries a via point at the 20 um pitch, and leaves out the
+  spread on M6. With the requirements' macro power the present grid would
+  read about 2.03% (VDD) and 1.90% (VSS) in X1. M6 straps every 2 um, 1.6 um
+  M7 straps on the via points' columns and M5 straps twice as dense brought
+  X1 to 1.71% and 1.65% at the full 331 mW, at about twice the M5 and M6
+  tracks and 36% of M7's; that grid has not been through routing or sign-
+  off.
 - The size check stays open at 76,533 cells against 54,000.
 
 The project's own checks ran on T11's outputs and P10's (``make flat-timing
