@@ -81,6 +81,32 @@ set area_before [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before}]
 
+# An input port whose net still reaches more than buffers and delay cells
+# gets one buffer of its own at the port, as every output has from
+# placement. Clock inputs keep their trees' roots.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set input_buffers {}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match {BUF*} $master] && ![string match {HB*} $master]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [[lindex [$term getBPins] 0] getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name input_buffer \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  lappend input_buffers [$term getName]
+}
+puts "cts: [llength $input_buffers] input ports given a buffer: $input_buffers"
+
 detailed_placement
 check_placement -verbose
 

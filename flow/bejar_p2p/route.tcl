@@ -39,9 +39,10 @@ repair_antennas
 estimate_parasitics -global_routing
 report_scene_slack
 
-# A layout that misses setup by more than 15% of the core_clk period at
-# SS stops before the long step
-set setup_floor -133.0
+# A layout that misses setup by more than 22% of the core_clk period at
+# SS stops before the long step. Global routes read up to 160 ps worse
+# than the extracted wires after the repair stage (layouts T10 and T12).
+set setup_floor -200.0
 set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {$worst < $setup_floor} {
   error [format "route: setup misses by %.1f ps after global routing" $worst]
