@@ -28,7 +28,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 as in the partition and a strap of each rail every 4 um on M6. On M7
 # a strap of each rail every 5 um: the chip feeds them at via points 20 um
 # apart, which land on one strap of each net in four, and that strap is
-# 1.6 um wide, the others 0.544 um (specification, section 12). Denser or
+# 1.6 um wide, the others 0.544 um (specification, section 12). The repair
+# stage splits each wide strap into three that the deck allows. Denser or
 # wider M6 straps overflow the elbow's horizontal tracks over the register
 # files at global routing.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
