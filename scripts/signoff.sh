@@ -29,11 +29,13 @@ own_check() {
   fi
 }
 
-# A sign-off run passes as SIGNOFF PASS, stays open as SIGNOFF OPEN
+# A sign-off run passes as SIGNOFF PASS, stays open as SIGNOFF OPEN. The
+# partition runs on four jobs and the top on ten, whose timing audits and
+# DRC windows run side by side (SIGNOFF_JOBS_PORT, SIGNOFF_JOBS_TOP).
 signoff_level() {
-  local name=$1
-  echo "=== $name: signoff run signoff/$name.toml"
-  signoff run "signoff/$name.toml" -j 4 >"$out/$name.log" 2>&1
+  local name=$1 jobs=$2
+  echo "=== $name: signoff run signoff/$name.toml -j $jobs"
+  signoff run "signoff/$name.toml" -j "$jobs" >"$out/$name.log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$out/$name.log" | tail -n 1)
   echo "${verdict:-no verdict}"
@@ -60,8 +62,8 @@ fi
 # Sign-off, one whole run at a time, the partition first
 # ======================================================================
 
-signoff_level bejar_port
-signoff_level bejar_p2p
+signoff_level bejar_port "${SIGNOFF_JOBS_PORT:-4}"
+signoff_level bejar_p2p "${SIGNOFF_JOBS_TOP:-10}"
 
 # ======================================================================
 # Own checks on the signed-off layouts
