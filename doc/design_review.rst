@@ -262,12 +262,25 @@ L8   Three of the four mirrored data columns left       serious   Each mirrored 
      routing, against none at the fourth (run T5).                top routes with no fault (run T6).
 L9   1,372 of the top's outputs came straight from the  minor     Every output gets a buffer after
      partitions' pins, with no buffer at the port                 global placement (layout T10, run
-     (run T9).                                                    T11). Two inputs, rst_core_n and
-                                                                  rst_p0_n, still reach logic bare in
-                                                                  T11: open.
-L10  The top's grid drops 3.5% at the elbow's register  serious   Open. Trial X1, outside the flow, read
-     files against 2% (run T11). The specification's              1.71% with M5 and M6 straps twice as
-     estimate fed every M7 strap, where only one in               dense and 1.6 um M7 straps on the via
-     four per net carries a via point, and left out               points' columns; not yet routed.
-     the spread on M6.
+     (run T9), and two inputs, rst_core_n and                     T11), and every input whose net
+     rst_p0_n, reached logic bare (run T11).                      still reaches logic gets one after
+                                                                  hold repair (layout T13). The
+                                                                  electrical check passes (run T18).
+L10  The top's grid drops 3.5% at the elbow's register  serious   Open. M5 every 1 um over the register
+     files against 2% (run T11). The specification's              files and 1.6 um M7 straps under the
+     estimate fed every M7 strap, where only one in               via points (layout T13) read 2.71%
+     four per net carries a via point, and left out               in trial X2, but broke L11's rule;
+     the spread on M6.                                            split, they read 5.36% (run T18).
+                                                                  With the requirements' macro power
+                                                                  T16 reads 1.91% (trial X4).
+L11  The 1.6 um M7 straps of T13 are over the deck's    serious   Each is three straps of 0.48 um
+     largest M7 width, 0.64 um across (rule M7.W.2, 32            (layout T16); DRC passes (run T18).
+     markers, run T14).                                           The fed strap under a via point is
+                                                                  then 0.48 um, and the drop rose
+                                                                  (L10).
+L12  The flat core_clk skew at SS is 106.9 ps against   minor     Open. The gated tree of destination
+     100 ps (own check on run T18): one queue's head              1's fourth head register spans 113
+     registers sit behind a clock gate whose tree                 um; repeaters on long gated
+     spans 113 um, so a buffer drives 69 fF over a                branches (trial X3) made it later.
+     long wire and its leaf takes 104 ps.
 ===  =================================================  ========  =====================================

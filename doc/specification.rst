@@ -773,36 +773,67 @@ written in the same cycle returns undefined data, and the design never does it.
 The partition has M1 rails doubled on M2, a VDD and VSS strap pair on M5 every
 5.4 um and a pair on M6 every 10.8 um. Its M6 straps are its supply pins. The
 top has the same rails and M5 straps, M6 straps of 0.288 um for each rail every
-4 um and M7 straps of 0.544 um for each rail every 5 um, and its M7 straps are
-its supply pins. The top's M7 straps join the partitions' M6 pins, and the M6 to
-M7 via arrays use a cut pitch of 0.34 x 0.08 um. Over the register files the
-top's M5 straps run every 2 um and meet the macros' M4 supply lines. Taps are
-placed every 25 um at both levels.
+4 um and M7 straps for each rail every 5 um, and its M7 straps are its supply
+pins. In every 20 um column, the M7 strap of each net on which the chip's via
+point lands is a band of three straps of 0.48 um, 0.08 um apart (1.6 um in
+all, since the deck allows M7 up to 0.64 um wide), and the other three are
+0.544 um. The top's M7
+straps join the partitions' M6 pins, and the M6 to M7 via arrays use a cut
+pitch of 0.34 x 0.08 um. Over the register files the top's M5 straps run every
+1 um and meet the macros' M4 supply lines. Taps are placed every 25 um at both
+levels.
 
-The static IR-drop limit of 3% per rail is split 1.0% (6.3 mV) to the partition
-and 2.0% (12.6 mV) to the top, since their drops add. For IR, a 128x64 macro
+The static IR-drop limit of 3% per rail is split 1.0% (7.0 mV) to the partition
+and 2.0% (14.0 mV) to the top, since their drops add. The drop is judged at the
+typical corner's 0.7 V. For IR, a 128x64 macro
 draws 3.0 mW and a 64x64 macro 2.0 mW.
 
 The top is fed at the chip grid's via points on its M7 straps, which must be on
 a 20 x 20 um grid. The pitch follows from the densest region, the elbow. The
-figures below are estimates that rest on the planned top size (section 2.3).
+figures below are the estimate that set the grid, from the planned top size
+(section 2.3), at the typical corner's 0.7 V.
 
 ===============  ===================================================  ===========
 Quantity         Basis                                                Value
 ===============  ===================================================  ===========
 Elbow power      72 mW of macros and about 20 mW of top logic         92 mW
                  (28,000 cells at about 0.7 uW)
-Current density  92 mW at 0.63 V over 22,500 um2, each rail           6.5 uA/um2
+Current density  92 mW at 0.7 V over 22,500 um2, each rail            5.8 uA/um2
 M7 strap         0.544 um a rail every 5 um, 0.40 ohm/sq              0.74 ohm/um
 M6 strap         0.288 um a rail every 4 um, 0.38 ohm/sq              1.32 ohm/um
-M7 drop          via points 20 um apart, J x 5 x 0.74 x 20^2 / 8      1.2 mV
+M7 drop          via points 20 um apart, J x 5 x 0.74 x 20^2 / 8      1.1 mV
 M6 drop          M7 straps 5 um apart, J x 4 x 1.32 x 5^2 / 8         0.1 mV
 ===============  ===================================================  ===========
 
-The straps and via points thus take 1.3 mV of the top's 12.6 mV and leave 11.3
-mV for vias, the macros' M5 straps and the rails. The pitch is 20 um, the
-finest that the chip grid offers. At 40 um the M7 term would grow to 4.8 mV. The
-M7 straps use 22% of M7's tracks and the top's M6 straps 14% of M6's.
+The estimate gives the straps 1.2 mV of the top's 14.0 mV. It takes every M7
+strap as fed, where only the strap under a via point is, one in four of each
+net in a 20 um column; the others take their current through M6, and the
+current of each via point spreads from one 0.48 um strap. It also leaves out
+the vias, the register files' M5 straps and the rails. The layout measures
+far more than the estimate:
+
+========================================  ===================  ==============
+Layout and power                          VDD drop             Run
+========================================  ===================  ==============
+T10, sign-off power (macros 9.3 and 8.2   3.53% (VSS 3.18%)    T11
+mW, 331 mW in all)
+Grid like T13's (1.6 um fed straps) on    2.71%                trial X2
+T10, sign-off power
+T16, sign-off power                       5.36%                T18
+Grid like T13's on T10, requirements'     1.81%                trial X2
+macro power (3.0 and 2.0 mW)
+T16, requirements' macro power (156 mW)   1.91%                trial X4
+========================================  ===================  ==============
+
+The sign-off's IR run counts each register file's Liberty power at the
+workload's activity and adds the limits' macro power to it, so that a
+register file draws 8.2 to 9.3 mW where this section and the requirements
+give 3.0 and 2.0 mW. With the requirements' figures the grid of T16 stays
+within the top's 2% on VDD (trial X4, the sign-off's solver on its own
+layout, outside the flow). With the sign-off's figures it does not, and the
+deck's largest M7 width, 0.64 um across (rule M7.W.2), rules out the wide
+fed strap that halved the drop in trial X2. The M7 straps use about 32% of
+M7 and the top's M6 straps 14% of M6.
 
 13 Clock trees and scan
 -----------------------
@@ -845,22 +876,23 @@ grant and head-pointer loop has only +73 ps, which an early read clock would
 fail.
 
 Each offset's routed value is compared with its planned value at sign-off of the
-top. The routed values below are the arrivals at SS in run T9, against the mean
-arrival of every balanced register of both levels read flat (313.2 ps).
+top. The routed values below are the arrivals at SS in run T18 (layout T16),
+against the mean arrival of every balanced register of both levels read flat
+(335.0 ps).
 
 =======================  ====  ============  =================
 Endpoints                Pins  Planned       Routed at SS
 =======================  ====  ============  =================
-rclk, data macros        16    -80 ps        -84 to -62 ps
-rclk, tag macros         4     -80 ps        -82 to -64 ps
-rclk, header macros      8     balanced      -16 to +17 ps
-wclk, all macros         28    -60 ps        -69 to -46 ps
+rclk, data macros        16    -80 ps        -106 to -62 ps
+rclk, tag macros         4     -80 ps        -83 to -72 ps
+rclk, header macros      8     balanced      -8 to +14 ps
+wclk, all macros         28    -60 ps        -78 to -36 ps
 =======================  ====  ============  =================
 
 The tree builder takes the planned offsets as latencies on the macros' clock
-pins and builds them as skew. At FF the same pins read 34 to 55 ps early for
-the data read clocks and 23 to 46 ps for the write clocks, against a mean of
-203.6 ps.
+pins and builds them as skew. At FF the same pins read 33 to 62 ps early for
+the data read clocks and 16 to 46 ps for the write clocks, against a mean of
+218.4 ps.
 
 13.2 Scan
 ~~~~~~~~~
@@ -985,6 +1017,17 @@ targets of the block:
   destination before it. The design reaches two.
 - Core reset (section 8.3): rx_ready is low at a TLP boundary from the fourth
   pclk cycle after rst_core_n falls.
+- First data beat (section 4.1): a TLP with one data beat and a header-only
+  TLP of the same pair and class group, taken a few pclk cycles apart on rx_,
+  leave on tx_ at most their rx_ spacing apart, rounded up to whole core_clk
+  cycles and then to whole pclk cycles of the destination (rounded down where
+  the TLP with data goes first). Every ordered pair is sampled in three groups
+  (AtomicOp against read, 1-DW write against read, completion with one data DW
+  against one without) at 16 phases of pclk to core_clk.
+- Port reset under AtomicOps (section 8.2): port 0 is reset 20 times at
+  different offsets into a stream of AtomicOps to port 1 that two other ports
+  slow with header-only completions. The four AtomicOps sent after each reset
+  must reach port 1 with their own operands.
 
 The ordering, credit and tag protocol and the issue pipeline are model-checked
 in Murphi (sections 15.2 and 15.3). Each counterexample found by a model has a

@@ -30,6 +30,14 @@ T9     bejar_p2p    c4d40ad     sign-off        see record  see record  see rec.
 T10    bejar_p2p    7cb323b     routed, repair  met (flow)  0           met       0      0            output port buffers
 T11    bejar_p2p    7cb323b     sign-off        see record  see record  see rec.  0      0            15,554 um2, layout T10
 P11    bejar_port   7c5585c     sign-off        +14.1 ps    0           +9.4 ps   0      0            layout of P10, PASS
+T13    bejar_p2p    a2ef0df     routed, repair  met (flow)  0           met       0      0            input buffers, 1.6 um fed M7 straps
+T14    bejar_p2p    a2ef0df     sign-off, cut   n/m         n/m         n/m       0      32 (M7.W.2)  layout T13, no verdict (machine stop)
+T15    bejar_p2p    bd1c5f3     function        n/m         n/m         n/m       n/m    n/m          lock, design, bench, coverage, mutants, gatesim
+P12    bejar_port   bd1c5f3     sign-off        +14.1 ps    0           +9.4 ps   0      0            layout of P10, new top bench, PASS
+T16    bejar_p2p    b2a409e     routed, repair  met (flow)  0           met       0      0            fed M7 straps split in three
+T17    bejar_p2p    b2a409e     sign-off, part  n/m         n/m         n/m       0      n/m          layout T16, no verdict (machine stop)
+P13    bejar_port   b2a409e     sign-off        +14.1 ps    0           +9.4 ps   0      0            rebuilt from b2a409e, PASS
+T18    bejar_p2p    b2a409e     sign-off        see record  see record  see rec.  0      0            15,428 um2, layout T16 rebuilt
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -50,9 +58,14 @@ levels check after P11. P11 repeats P10's whole run on the same layout after
 the top's bench and queue unit, which the partition's bench includes, had
 changed.
 
-T12 and X1 are trials whose scripts are not committed: T12 a top layout
-that also buffers the inputs left bare (electrical and slack checks only),
-X1 the sign-off's IR solver run on copies of layout T10 with other grids.
+T12, X1, X2 and X3 are trials whose scripts are not committed: T12 a top
+layout that also buffers the inputs left bare (electrical and slack checks
+only), X1 and X2 the sign-off's IR solver run on copies of layout T10 with
+other grids, X3 repeaters on the long branches of the gated clock trees of
+layout T16 (the flow's own extraction only). T14 and T17 were cut off when
+their machine stopped. P13 and T18 ran on both levels rebuilt from commit
+b2a409e on a new machine with an empty build folder; T16's cells and
+signal wires are those of T13.
 
 The function runs below measure the specification's throughput and latency.
 
@@ -64,6 +77,9 @@ B1     265a4aa     top bench, twelve runs           all pass, port_rate_pct 100.
 F2     aa06d7d     fabric unit bench, five runs     all pass, latency 7 cycles, issue 1.000
 B2     c4d40ad     top bench in sign-off run T9     all pass, port_rate_pct 100, coverage 99.4% lines, 99.1% branches
 B3     7c5585c     top bench in run T11b            all pass, mutants 29 of 30 and 17 of 20 control, coverage as B2
+B4     bd1c5f3     top bench in run T15             all pass, mutants 30 of 30 and 18 of 20 control, coverage 99.7% lines, 99.6% branches
+B5     b2a409e     top bench in sign-off run T18    @@B5@@
+F3     b2a409e     fabric unit bench, five runs     all pass, latency 7 cycles, issue 1.000
 =====  ==========  ===============================  ============================================
 
 Records:
@@ -85,3 +101,7 @@ Records:
 - ``t11_top_signoff.rst``: the top with port buffers, its whole sign-off run,
   the function checks with the stronger bench and the own checks (T10, T11,
   T11b).
+- ``t13_top_signoff.rst``: the top's input buffers and fed M7 straps, the
+  denser grids that did not route, the bench checks of two survivors, the
+  rebuilt levels' whole runs and the own checks on them (T13 to T18, P12,
+  P13, X2, X3).
