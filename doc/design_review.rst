@@ -280,7 +280,8 @@ L11  The 1.6 um M7 straps of T13 are over the deck's    serious   Each is three 
                                                                   (L10).
 L12  The flat core_clk skew at SS is 106.9 ps against   minor     Open. The gated tree of destination
      100 ps (own check on run T18): one queue's head              1's fourth head register spans 113
-     registers sit behind a clock gate whose tree                 um; repeaters on long gated
-     spans 113 um, so a buffer drives 69 fF over a                branches (trial X3) made it later.
-     long wire and its leaf takes 104 ps.
+     registers sit behind a clock gate whose tree                 um. Repeaters on every long gated
+     spans 113 um, so a buffer drives 69 fF over a                branch (trial X3) made it later; one
+     long wire and its leaf takes 104 ps.                         on that branch (trial X5) read 80.3
+                                                                  ps, not yet signed off.
 ===  =================================================  ========  =====================================

@@ -1018,10 +1018,10 @@ targets of the block:
 - Core reset (section 8.3): rx_ready is low at a TLP boundary from the fourth
   pclk cycle after rst_core_n falls.
 - First data beat (section 4.1): a TLP with one data beat and a header-only
-  TLP of the same pair and class group, taken a few pclk cycles apart on rx_,
-  leave on tx_ at most their rx_ spacing apart, rounded up to whole core_clk
-  cycles and then to whole pclk cycles of the destination (rounded down where
-  the TLP with data goes first). Every ordered pair is sampled in three groups
+  TLP of the same pair and class group, taken a few pclk cycles apart on the
+  ``rx_*`` pins, leave on ``tx_*`` at most their ``rx_*`` spacing apart,
+  rounded up to whole core_clk cycles and then to whole pclk cycles of the
+  destination (rounded down where the TLP with data goes first). Every ordered pair is sampled in three groups
   (AtomicOp against read, 1-DW write against read, completion with one data DW
   against one without) at 16 phases of pclk to core_clk.
 - Port reset under AtomicOps (section 8.2): port 0 is reset 20 times at

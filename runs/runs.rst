@@ -21,7 +21,7 @@ P7     bejar_port   610d436     sign-off        +2.3 ps     0           -5.0 ps 
 P8     bejar_port   9061476     sign-off        +5.3 ps     0           +9.3 ps   0      0            4,150 um2 (65.8%)
 P9     bejar_port   fb25e4e     sign-off        +14.1 ps    0           +9.4 ps   0      0            4,106 um2 (65.1%)
 T4     bejar_p2p    ac12030     global route    n/m         n/m         n/m       725%   n/m          14,571 um2, 4.0% hold cells
-T5     bejar_p2p    fb25e4e*    routed          met (flow)  0           met       0      3,086        n/r
+T5     bejar_p2p    fb25e4e\*   routed          met (flow)  0           met       0      3,086        n/r
 T6     bejar_p2p    a7a45af     routed          met (flow)  0           met       0      0            14,537 um2, 3.6% hold cells
 T7     bejar_p2p    a12e02e     routed, repair  met (flow)  0           met       0      0            n/r
 P10    bejar_port   c4d40ad     sign-off        +14.1 ps    0           +9.4 ps   0      0            4,106 um2 (65.1%), PASS
@@ -44,7 +44,8 @@ P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
 command's at SS (setup) and FF (hold). P9 is the partition with the changed
 reset synchronizer; every check passed but the record, whose figures were
 then taken into runs/signoff.csv. T5 ran with the hold channel of a7a45af
-but without its placement of the mirrored register-file columns (marked *).
+but without its placement of the mirrored register-file columns (marked
+with an asterisk).
 "met (flow)" is the flow's own extraction at SS and FF, not the sign-off's. P7 ran the sign-off command's slack,
 clocks and electrical checks only, after structure, crossings, equivalence
 and the rest had passed on the same constraints (run P6, not kept as a row
@@ -58,11 +59,13 @@ levels check after P11. P11 repeats P10's whole run on the same layout after
 the top's bench and queue unit, which the partition's bench includes, had
 changed.
 
-T12, X1, X2 and X3 are trials whose scripts are not committed: T12 a top
+T12, X1 to X5 are trials whose scripts are not committed: T12 a top
 layout that also buffers the inputs left bare (electrical and slack checks
 only), X1 and X2 the sign-off's IR solver run on copies of layout T10 with
 other grids, X3 repeaters on the long branches of the gated clock trees of
-layout T16 (the flow's own extraction only). T14 and T17 were cut off when
+layout T16 (the flow's own extraction only), X4 the sign-off's IR solver on
+T16 with the requirements' macro power, and X5 one repeater on the latest
+gated branch of T16 (the sign-off's extraction and the own checks only). T14 and T17 were cut off when
 their machine stopped. P13 and T18 ran on both levels rebuilt from commit
 b2a409e on a new machine with an empty build folder; T16's cells and
 signal wires are those of T13.
@@ -104,4 +107,4 @@ Records:
 - ``t13_top_signoff.rst``: the top's input buffers and fed M7 straps, the
   denser grids that did not route, the bench checks of two survivors, the
   rebuilt levels' whole runs and the own checks on them (T13 to T18, P12,
-  P13, X2, X3).
+  P13, X2 to X5).
