@@ -22,7 +22,7 @@ bejar_port,exceptions,28
 bejar_port,hold_slack_ns,0.009378
 bejar_port,max_delays_ns,11.1889
 bejar_port,period_ns,0.888889
-bejar_port,power_mw,9.39615
+bejar_port,power_mw,9.39369
 bejar_port,setup_slack_ns,0.014067
 bejar_port,synth_cells,16443
 bejar_port,timed_endpoints,33024
