@@ -282,6 +282,8 @@ L12  The flat core_clk skew at SS is 106.9 ps against   minor     Open. The gate
      100 ps (own check on run T18): one queue's head              1's fourth head register spans 113
      registers sit behind a clock gate whose tree                 um. Repeaters on every long gated
      spans 113 um, so a buffer drives 69 fF over a                branch (trial X3) made it later; one
-     long wire and its leaf takes 104 ps.                         on that branch (trial X5) read 80.3
-                                                                  ps, not yet signed off.
+     long wire and its leaf takes 104 ps. The same                on that branch (trial X5) read 80.3
+     spread leaves one register of another head tree              ps, not yet signed off. The slew
+     47 um from its leaf, with 102.2 ps of clock slew             miss is not repaired.
+     at TT against 60 (clocks check, run T18).
 ===  =================================================  ========  =====================================

@@ -144,12 +144,11 @@ had reported::
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed
     OPEN  size         1 of 2 items passed
-            fail cells: 76533 cells (at most 54000), buffers and
-                ties aside; 36000 planned [open: 76,533 cells
-                counted by the size check (runs T8, T9, T11)
-                against 54,000 (1.5 x 36,000); the head
-                registers, side arrays and ordering masks of
-                four destinations are about 20,000 registers,
+            fail cells: 76533 cells (at most 54000), buffers and ties
+                aside; 36000 planned [open: 76,533 cells counted by the
+                size check (runs T8, T9, T11) against 54,000 (1.5 x
+                36,000); the head registers, side arrays and ordering
+                masks of four destinations are about 20,000 registers,
                 and nothing is cut to reach the figure]
     PASS  structure    6 of 6 items passed
     PASS  design       14 of 14 items passed
@@ -171,12 +170,29 @@ had reported::
     PASS  parasitics   3 of 3 items passed
     PASS  slack        42 of 42 items passed
     PASS  corners      11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 102.23 ps (at most 60), u_fabric.g_dest[1
+                ].u_dest.u_queues.g_head[0].held[10]$_DFF_P_/CLK; 1 of
+                19927 pins over
+            fail slew/shift/TT: 102.23 ps (at most 60), u_fabric.g_dest[
+                1].u_dest.u_queues.g_head[0].held[10]$_DFF_P_/CLK; 1 of
+                19927 pins over
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          25 of 25 items passed
 
-It had given no verdict when this record was written, four and a half
-hours in: the timing audit of the shift mode at SS (one thread; the func
-mode's took 80 minutes) was still running, and the clocks, sdc,
-constrained, exceptions, ir, routing and levels checks had not reported.
-Its figures were therefore not recorded in ``runs/signoff.csv``.
+It had given no verdict when this record was written, four hours and 45
+minutes in: the ir check was still solving, and the routing and levels
+checks had not reported. Its figures were therefore not recorded in
+``runs/signoff.csv``. The timing audits of the two modes at SS ran on one
+thread each, one after the other, 80 and 72 minutes.
+
+The clocks check failed on one clock pin: u_fabric.g_dest[1].u_dest.
+u_queues.g_head[0].held[10] sees 102.2 ps of slew at TT against 60 ps. The
+register stands at x 90 um, 47 um from the leaf buffer of its gated tree
+(clkbuf_leaf_4__023392_ at x 137 um); the head registers of one queue sit
+behind one clock gate across some 110 um, the spread that also sets the
+skew miss below. It is not repaired and stands in ``signoff/pending``.
 
 The IR solver of T18 read 5.36% of static drop on VDD (37.5 mV at 0.7 V,
 ``ir/VDD.log``) against the top's 2%; VSS had not been solved when this was
