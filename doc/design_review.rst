@@ -270,7 +270,7 @@ L10  The top's grid drops 3.5% at the elbow's register  serious   Open. M5 every
      files against 2% (run T11). The specification's              files and 1.6 um M7 straps under the
      estimate fed every M7 strap, where only one in               via points (layout T13) read 2.71%
      four per net carries a via point, and left out               in trial X2, but broke L11's rule;
-     the spread on M6.                                            split, they read 5.36% (run T18).
+     the spread on M6.                                            split, they read 3.31% (run T18).
                                                                   With the requirements' macro power
                                                                   T16 reads 1.91% (trial X4).
 L11  The 1.6 um M7 straps of T13 are over the deck's    serious   Each is three straps of 0.48 um

@@ -819,7 +819,7 @@ T10, sign-off power (macros 9.3 and 8.2   3.53% (VSS 3.18%)    T11
 mW, 331 mW in all)
 Grid like T13's (1.6 um fed straps) on    2.71%                trial X2
 T10, sign-off power
-T16, sign-off power                       5.36%                T18
+T16, sign-off power                       3.31% (VSS 3.07%)    T18
 Grid like T13's on T10, requirements'     1.81%                trial X2
 macro power (3.0 and 2.0 mW)
 T16, requirements' macro power (156 mW)   1.91%                trial X4
@@ -832,7 +832,7 @@ give 3.0 and 2.0 mW. With the requirements' figures the grid of T16 stays
 within the top's 2% on VDD (trial X4, the sign-off's solver on its own
 layout, outside the flow). With the sign-off's figures it does not, and the
 deck's largest M7 width, 0.64 um across (rule M7.W.2), rules out the wide
-fed strap that halved the drop in trial X2. The M7 straps use about 32% of
+fed strap that read 2.71% in trial X2. The M7 straps use about 32% of
 M7 and the top's M6 straps 14% of M6.
 
 13 Clock trees and scan

@@ -137,8 +137,7 @@ that layout (four jobs, 33 minutes)::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bejar_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-Run T18 is the top's whole run (ten jobs, ``--record``). The checks that
-had reported::
+Run T18 is the top's whole run (ten jobs, ``--record``). Its checks::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -180,12 +179,49 @@ had reported::
                 19927 pins over
     PASS  constrained  19 of 19 items passed
     PASS  sdc          25 of 25 items passed
+    PASS  routing      5 of 5 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.3119 % (at most 2), 23.2 mV at u_fabric.g_d
+                est[1].u_dest.g_header_memory[0].u_header.u_macro
+                (97.74, 16.032) [open: static drop 3.53% on VDD and
+                3.18% on VSS against the top's 2% (run T11, layout T10),
+                at register files of the elbow; the IR run counts each
+                register file's Liberty power at the workload (6.3 mW
+                per 128x64, 6.2 mW per 64x64) with the limits' macro
+                power added (3.0 and 2.0 mW), where the requirements
+                state 3.0 and 2.0 mW for IR; the grid's M6 spread and
+                its one fed M7 strap in four, which the specification's
+                estimate left out, take most of the drop, and denser M5
+                and M6 straps with wider M7 straps on the via points'
+                columns, which read 1.71% in a trial outside the flow,
+                have not been routed or signed off]
+            fail drop/VSS: 3.0653 % (at most 2), 21.5 mV at
+                clkbuf_leaf_50_core_clk (79.002, 56.16) [open: static
+                drop 3.53% on VDD and 3.18% on VSS against the top's 2%
+                (run T11, layout T10), at register files of the elbow;
+                the IR run counts each register file's Liberty power at
+                the workload (6.3 mW per 128x64, 6.2 mW per 64x64) with
+                the limits' macro power added (3.0 and 2.0 mW), where
+                the requirements state 3.0 and 2.0 mW for IR; the grid's
+                M6 spread and its one fed M7 strap in four, which the
+                specification's estimate left out, take most of the
+                drop, and denser M5 and M6 straps with wider M7 straps
+                on the via points' columns, which read 1.71% in a trial
+                outside the flow, have not been routed or signed off]
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
 
-It had given no verdict when this record was written, four hours and 45
-minutes in: the ir check was still solving, and the routing and levels
-checks had not reported. Its figures were therefore not recorded in
-``runs/signoff.csv``. The timing audits of the two modes at SS ran on one
-thread each, one after the other, 80 and 72 minutes.
+Its verdict was::
+
+    SIGNOFF FAIL bejar_p2p (not signed off): 26 passed; failed: clocks;
+    open: size, ir; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+It took 4 hours 59 minutes and wrote its figures to ``runs/signoff.csv``.
+The timing audits of the two modes at SS ran on one thread each, one after
+the other, 80 and 72 minutes.
 
 The clocks check failed on one clock pin: u_fabric.g_dest[1].u_dest.
 u_queues.g_head[0].held[10] sees 102.2 ps of slew at TT against 60 ps. The
@@ -194,23 +230,25 @@ register stands at x 90 um, 47 um from the leaf buffer of its gated tree
 behind one clock gate across some 110 um, the spread that also sets the
 skew miss below. It is not repaired and stands in ``signoff/pending``.
 
-The IR solver of T18 read 5.36% of static drop on VDD (37.5 mV at 0.7 V,
-``ir/VDD.log``) against the top's 2%; VSS had not been solved when this was
-written. The drop is worst at the register files of the elbow and rises
-towards its south edge: in 20 um tiles of ``VDD.voltage.csv``, west of x =
-120 um, 4 to 5.4% in the bottom 40 um, 3 to 4% from 40 to 100 um and 1.8 to
-3.2% from 100 to 140 um; over the spines and the partitions it stays mostly
-under 1%. The run counts 331 mW, with each register file's Liberty power at
-the workload and the limits' macro power added (8.2 to 9.3 mW a register
-file, 28 of them).
+The IR check of T18 read 3.31% of static drop on VDD (23.2 mV at 0.7 V, at
+a header memory of destination 1) and 3.07% on VSS (21.5 mV, at a clock
+leaf buffer of the elbow) against the top's 2%. A first solve of the same
+VDD script in that run folder, which the check's later solve overwrote,
+read 5.36%; the figures below that rest on it (the tile map, the strap
+currents, trial X4) come from that first solve, and the reason for the
+difference was not found. In 20 um tiles of that first ``VDD.voltage.csv``,
+west of x = 120 um, the drop read 4 to 5.4% in the bottom 40 um, 3 to 4%
+from 40 to 100 um and 1.8 to 3.2% from 100 to 140 um; over the spines and
+the partitions it stayed mostly under 1%. The run counts 331 mW, with each
+register file's Liberty power at the workload and the limits' macro power
+added (8.2 to 9.3 mW a register file, 28 of them).
 
 The fed M7 strap under each via point is one 0.48 um strap in T16. The
 current through the V6 arrays of VDD's fed band was 0.384 A on the strap
 under the via points and 0.066 and 0.060 A on the two beside it, since the
 deck allows no M7 link between them (a horizontal M7 bridge over 0.64 um
 breaks rule M7.W.2 as well). A grid like T13's, whose fed strap was 1.6 um
-wide, read 2.71% in trial X2; the split that DRC asked for costs most of
-the rise.
+wide, read 2.71% in trial X2.
 
 Trial X4 ran the sign-off's own solver script on T16's sign-off layout with
 each register file at the requirements' power for IR (3.0 mW a 128x64, 2.0
