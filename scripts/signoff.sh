@@ -31,14 +31,23 @@ own_check() {
 
 # A sign-off run passes as SIGNOFF PASS, stays open as SIGNOFF OPEN. The
 # partition runs on four jobs and the top on ten, whose timing audits and
-# DRC windows run side by side (SIGNOFF_JOBS_PORT, SIGNOFF_JOBS_TOP).
-signoff_level() {
+# DRC windows run side by side (SIGNOFF_JOBS_PORT, SIGNOFF_JOBS_TOP). With
+# SIGNOFF_RECORD=1 each run writes its figures to runs/signoff.csv.
+record=()
+if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then record=(--record); fi
+
+signoff_start() {
   local name=$1 jobs=$2
-  echo "=== $name: signoff run signoff/$name.toml -j $jobs"
-  signoff run "signoff/$name.toml" -j "$jobs" >"$out/$name.log" 2>&1
-  local verdict
+  echo "=== $name: signoff run signoff/$name.toml -j $jobs ${record[*]}"
+  { local start=$SECONDS
+    signoff run "signoff/$name.toml" -j "$jobs" "${record[@]}" >"$out/$name.log" 2>&1
+    echo "run length: $((SECONDS - start)) s" >>"$out/$name.log"; } &
+}
+
+signoff_verdict() {
+  local name=$1 verdict
   verdict=$(grep -E '^SIGNOFF ' "$out/$name.log" | tail -n 1)
-  echo "${verdict:-no verdict}"
+  echo "=== $name: ${verdict:-no verdict}, $(grep -E '^run length' "$out/$name.log" | tail -n 1)"
   case $verdict in
     "SIGNOFF PASS"*) results+=("PASS  signoff $name") ;;
     "SIGNOFF OPEN"*) results+=("OPEN  signoff $name (signoff/pending)") ;;
@@ -60,11 +69,17 @@ fi
 own_check views make --no-print-directory -j 4 views
 
 # ======================================================================
-# Sign-off, one whole run at a time, the partition first
+# Sign-off of both levels side by side
 # ======================================================================
 
-signoff_level bejar_port "${SIGNOFF_JOBS_PORT:-4}"
-signoff_level bejar_p2p "${SIGNOFF_JOBS_TOP:-10}"
+# The partition's run (about 40 minutes) beside the top's (over three
+# hours). The top's check 'levels' reads the partition's verdict at the
+# end of its run; a partition run that has not passed by then fails it.
+signoff_start bejar_port "${SIGNOFF_JOBS_PORT:-4}"
+signoff_start bejar_p2p "${SIGNOFF_JOBS_TOP:-10}"
+wait
+signoff_verdict bejar_port
+signoff_verdict bejar_p2p
 
 # ======================================================================
 # Own checks on the signed-off layouts
