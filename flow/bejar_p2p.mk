@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 TOP_SCRIPTS := flow/common.tcl flow/bejar_p2p/setup.tcl sdc/bejar_p2p.sdc
-PORT_VIEWS  := $(PORT_BUILD)/bejar_port.lef $(PORT_BUILD)/bejar_port_slow.lib
+PORT_VIEWS  := $(PORT_BUILD)/bejar_port.lef $(PORT_BUILD)/bejar_port_slow.lib $(PORT_BUILD)/clock_means_slow.tcl
 
 .PHONY: floorplan-top place-top check-top picture-top cts-top route-top gds-top picture-final check-sources
 

@@ -124,7 +124,14 @@ $(PORT_BUILD)/bejar_port_typical.lib: $(PORT_BUILD)/abstract.stamp
 $(PORT_BUILD)/bejar_port_fast.lib: $(PORT_BUILD)/abstract.stamp
 	CORNER=fast $(call layout,flow/bejar_port/abstract.tcl,$(@D)/abstract_fast.log)
 
-abstract-port: $(PORT_BUILD)/bejar_port.lef $(PORT_BUILD)/bejar_port_slow.lib \
+# Mean register arrival of the partition's clocks at SS, for the top's flow
+$(PORT_BUILD)/clock_means.stamp: $(PORT_BUILD)/6_final.odb $(PORT_SCRIPTS) flow/bejar_port/clock_means.tcl FORCE
+	$(stamp)
+
+$(PORT_BUILD)/clock_means_slow.tcl: $(PORT_BUILD)/clock_means.stamp
+	CORNER=slow $(call layout,flow/bejar_port/clock_means.tcl,$(@D)/clock_means_slow.log)
+
+abstract-port: $(PORT_BUILD)/bejar_port.lef $(PORT_BUILD)/bejar_port_slow.lib $(PORT_BUILD)/clock_means_slow.tcl \
                $(PORT_BUILD)/bejar_port_typical.lib $(PORT_BUILD)/bejar_port_fast.lib
 
 # ======================================================================

@@ -88,6 +88,30 @@ foreach port {0 1 2 3} {
   set_output_delay {*}$outside -min 0.0   $outputs
 }
 
+# The budgets count from the mean clock arrival at the registers, and the
+# root ports' registers lie inside the partitions, whose views hide them:
+# the top's own timing counts them from the clock port, while flat timing
+# counts them from the partition's registers, about 200 ps later at SS.
+# Hold at FF then asks the top for delay cells that take about twice their
+# FF delay at SS, and flat setup at SS missed by up to 38.3 ps (layout T24).
+# Once the tree is built, the layout flow (no mode named) also times each
+# root-port input from the partition's clock pin plus the partition's mean
+# register arrival at SS, the reference of flat timing, so that hold
+# repair keeps the setup that flat timing needs. The sign-off modes keep
+# the port reference above; this bound only adds to it.
+set partition_reference [expr {$mode eq "flow" && ![info exists ::block_views]
+                                && [info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$partition_reference} {
+  if {![info exists ::port_clock_mean(pclk)]} {
+    error "bejar_p2p.sdc: the partition's mean pclk arrival (clock_means_slow.tcl) is not loaded"
+  }
+  foreach port {0 1 2 3} {
+    set inputs [get_ports -filter "direction == input" p${port}_*]
+    set_input_delay -clock pclk$port -reference_pin [get_pins u_port$port/pclk] \
+      -max [expr {450.0 + $::port_clock_mean(pclk)}] -add_delay $inputs
+  }
+}
+
 # ======================================================================
 # Register port (reg_, reg_clk)
 # ======================================================================
@@ -157,6 +181,17 @@ dict for {clock numbers} $chains {
   set_input_delay  {*}$outside -min 0.0        $scan_in
   set_output_delay {*}$outside -max $out_delay $scan_out
   set_output_delay {*}$outside -min 0.0        $scan_out
+}
+
+# The chains into a partition on its pclk, in the layout flow, also from
+# the partition's registers, as the root-port inputs above
+if {$partition_reference} {
+  foreach port {0 1 2 3} {
+    set numbers [dict get $chains pclk$port]
+    set scan_in [get_ports [lmap number $numbers { string cat "scan_in\[" $number "\]" }]]
+    set_input_delay -clock pclk$port -reference_pin [get_pins u_port$port/pclk] \
+      -max [expr {0.45 * $pclk_period + $::port_clock_mean(pclk)}] -add_delay $scan_in
+  }
 }
 
 # ======================================================================

@@ -14,6 +14,10 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $port_views/bejar_port_$corner.lib
 
+# The partition's mean register arrival at SS, from which the SDC's flow
+# mode also times the root-port inputs once the tree is built
+source $port_views/clock_means_slow.tcl
+
 # Placement density of the top's logic, the utilization planned for the
 # elbow, so that the logic gathers there and spills into the spines
 set density 0.70
