@@ -97,6 +97,12 @@ apart, and the rows at y = 10 + 80k um held none inside their box, so they
 fed nothing (0.025 to 0.091 mA against 1.9 mA). An earlier form of the
 check, which compared each via point's current with its neighbours', failed
 on that. Each via point is now taken 0.66 um along its strap, and the check
-requires a mesh node inside every via point; that test has not been seen to
-fail on a bad input. The figures above are those of the corrected solve,
-which was seen to fail with its limit lowered to 1.0% (1.15%).
+requires a mesh node inside every via point. The figures above are those
+of the corrected solve, which was seen to fail with its limit lowered to
+1.0% (1.15%). Both tests of the via points were seen to fail on bad inputs,
+on run T25b's layout and power: with the via points shortened to 0.48 um
+along the strap (ALONG_UM=0.48), "the via point at (10.140, 10.000) holds
+no node of the analyzer's mesh", and with one via point moved 0.1 um off its
+strap's centre line in a copy of the sources file, "no M7 strap under the
+via point at (10.240, 10.000)"; each ended in FAIL. Moved 3 um off, onto no
+metal, the analyzer itself stopped (PSM-0069) and the check failed.

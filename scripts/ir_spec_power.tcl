@@ -18,6 +18,11 @@ if {[catch {
     if {$::env(LIMIT_PCT) > $limit_pct} { error "LIMIT_PCT may only lower the limit" }
     set limit_pct $::env(LIMIT_PCT)
   }
+  # ALONG_UM shortens the via points, only to see the node test below fail
+  if {[info exists ::env(ALONG_UM)]} {
+    if {$::env(ALONG_UM) >= $along_um} { error "ALONG_UM may only shorten the via points" }
+    set along_um $::env(ALONG_UM)
+  }
   set net_name $::env(NET)
   set database $::env(OUT)/layout/final.odb
   set powers   $::env(OUT)/power/instances.tsv
