@@ -32,23 +32,25 @@ section 3.
 -------------------
 
 The offsets are planned by group of endpoints. The table below gives each
-group's planned offset and the range of its routed offsets in run T25
-(layout T24, the own check on run T25a's extraction), rounded outward to
-whole ps.
+group's planned offset and the range of its routed offsets in run W1
+(layout T26, the own check on the extraction of W1's top sign-off T27),
+rounded outward to whole ps.
 
 ===========  ====  ========  ========  ==============  ==============
 Group        Pins  Clock     Planned   Routed at SS    Routed at FF
 ===========  ====  ========  ========  ==============  ==============
-data read    16    core_clk  -80 ps    -93 to -65 ps   -59 to -37 ps
-tag read     4     core_clk  -80 ps    -78 to -67 ps   -48 to -39 ps
-header read  8     core_clk  balanced  0 to +22 ps     1 to +22 ps
-write        28    core_clk  -60 ps    -74 to -42 ps   -48 to -18 ps
+data read    16    core_clk  -80 ps    -95 to -64 ps   -61 to -36 ps
+tag read     4     core_clk  -80 ps    -78 to -66 ps   -50 to -38 ps
+header read  8     core_clk  balanced  -8 to +16 ps    2 to +17 ps
+write        28    core_clk  -60 ps    -77 to -49 ps   -45 to -26 ps
 ===========  ====  ========  ========  ==============  ==============
 
-In run T25 the balanced registers' mean arrival is 334.8 ps at SS and 217.5
-ps at FF (335.0 and 218.4 ps in run T18 on layout T16). The offsets are
-smaller at FF because the whole tree is faster, and every routed offset stays
-within 93 ps of the balanced tree.
+In run W1 the balanced registers' mean arrival is 335.6 ps at SS and 218.7
+ps at FF (334.8 and 217.5 ps in run T25 on layout T24, whose tree T26
+shares). The offsets are smaller at FF because the whole tree is faster, and
+every routed offset stays within 95 ps of the balanced tree. Against the
+ranges of run T25 the header read clocks moved by up to 8 ps and the other
+groups by up to 7 ps, within the check's 10 ps tolerance.
 
 An early clock gives slack to the paths that end at the macro's other side and
 takes it from the paths into its own pins, as listed below.

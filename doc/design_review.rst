@@ -295,9 +295,12 @@ L14  With the larger outline the placer filled leg A's  serious   A soft placeme
      hold channel with fabric logic, whose wires then             channel for the delay cells until
      crossed destination 0's header column low on M6,             hold repair; layout T22 routes clean.
      and 90 routing markers stayed there (layout T20).
-L15  The root ports' 450 ps budget is read from the     serious   Open. The top's delay cells at SS
-     clock port at the top and from the partition's               cost flat setup 38.3 ps on
-     registers flat, about 200 ps apart, so hold                  p2_rx_valid (run T25a). The
-     repair pads for a reference that flat timing does            partition's tree could not be made
-     not use (runs T18, T25a).                                    shallower (trials X8a, X8b).
+L15  The root ports' 450 ps budget is read from the     serious   The flow also bounds each root-port
+     clock port at the top and from the partition's               input from the partition's pin plus
+     registers flat, about 200 ps apart, so hold                  its mean register arrival at SS, so
+     repair pads for a reference that flat timing does            hold repair keeps flat setup (layout
+     not use (runs T18, T25a).                                    T26). Flat setup at SS +0.8 ps, the
+                                                                  top's hold at FF +18.1 ps on
+                                                                  p2_rx_valid (run W1). The margin is
+                                                                  thin: the flow read +11.9 ps.
 ===  =================================================  ========  =====================================

@@ -88,3 +88,96 @@ an early tap for the root-port registers gains only a third of its size. The
 fix that remains is a clock gate for the root-port registers driven from the
 pclk pin's first buffer, with its branch one level deep, built by hand after
 the tree and held within the 80 ps pclk skew.
+
+X8c and layout T26: the flow reads the flat reference
+-----------------------------------------------------
+
+The two readings cannot both be met by trading delay on one pin, but they
+can be met together. With r about 2.2 (HB3xp67 79.4 ps at SS against 35.2
+ps at FF on p2_rx_valid, BUFx2 49 ps against 22 ps), taking d ps of delay
+cells at FF out of a root-port input gains about r x d of flat setup at SS
+and costs d of the top's hold at FF. On T24 the top's hold at FF on
+p2_rx_valid was 37.2 ps and on p3_rx_valid 30.7 ps (run T25a, against a
+repair margin of 10 ps), so each miss had room: -38.3 + 2.2 x 27 = +21 ps,
+-16.2 + 2.2 x 21 = +30 ps. The excess came from the route and repair stages,
+whose hold repair could not see the flat setup it spent: at the tree stage
+hold repair added the same 505.4 um2 in T24 and T26.
+
+The fix gives the layout flow the flat reference. Once the tree is built,
+the constraint file without a mode (the flow's) adds to every root-port
+input, and to the scan inputs of the chains on pclkN, a second maximum
+delay of 450 ps counted from the partition's clock pin plus the
+partition's mean register arrival at SS. The partition's flow writes that
+mean from its routed layout without input drivers, as its timing views are
+written (138.5 ps at SS for pclk, 135.8 ps for core_clk). Hold repair, which
+inserts no delay cell that breaks setup, then stops where flat setup would
+go negative. The sign-off modes keep the pin reference and their budgets
+unchanged.
+
+Before the layout was rebuilt, the bound was read on the routed T24 in one
+session of the flow (trial X8c, no layout change): p2_rx_valid read -36.9
+ps at SS, against -38.3 ps in the own flat check on the same layout, so the
+flow's reading stands within 1.4 ps of flat timing.
+
+Layout T26 (commit f24d8a9) rebuilt the top from the floorplan at the
+default thread counts. The placement is byte-identical to T24's and the
+tree stage's hold repair added the same area; the route and repair stages
+then differ. The flow's own extraction reads (flow reference for setup at
+SS, pin reference for hold at FF):
+
+==================  =========================  ==========================
+Root port           Setup at SS, flat bound    Hold at FF, pin reference
+==================  =========================  ==========================
+p0                  +20.8 ps (rx_valid)        +19.9 ps (fc_npd_limit[1])
+p1                  +17.7 ps (rx_valid)        +20.2 ps (fc_nph_limit[1])
+p2                  +11.9 ps (rx_data[161])    +19.1 ps (rx_valid)
+p3                  +12.6 ps (rx_data[255])    +22.3 ps (rx_valid)
+==================  =========================  ==========================
+
+The top's other paths are met at both corners in the flow's reading (worst
+setup +6.5 ps at SS on a header memory's read address, hold +14.5 ps at FF),
+and the router leaves no marker. The sign-off of T26 and the own flat check
+on it are in run W1 below.
+
+Run W1 on layout T26
+--------------------
+
+The whole run W1 (commit f24d8a9) read T26 as below, against T24 in run
+T25. The sign-off figures are those of the top's run T27, the flat ones the
+own check on T27's and P16's extraction.
+
+==========================================  ================  ================
+Figure                                      T24 (T25)         T26 (W1)
+==========================================  ================  ================
+Flat setup, func, SS, worst                 -38.3 ps          +0.8 ps
+  its end                                   p2_rx_valid       p2_rx_data[161]
+Flat hold, func, FF, worst                  +10.0 ps          +10.0 ps
+Top's hold at FF on p2_rx_valid             +37.2 ps          +18.1 ps
+Top's setup at SS on p2_rx_valid            +159.4 ps         +212.2 ps
+Top's setup at SS / hold at FF, worst       +25.0 / +12.2 ps  +15.3 / +13.2 ps
+Root-port hold cells, p0                    999 (83.1 um2)    1,004 (83.4 um2)
+Root-port hold cells, p1                    988 (82.5 um2)    1,002 (83.3 um2)
+Root-port hold cells, p2                    1,053 (83.7 um2)  1,107 (86.9 um2)
+Root-port hold cells, p3                    1,048 (83.4 um2)  1,087 (85.6 um2)
+All hold cells of the top                   7.62%             8.10%
+Hold channel under leg A                    32 rows           32 rows
+==========================================  ================  ================
+
+Flat setup at SS now meets on every root-port input, with 0.8 ps on
+p2_rx_data[161] and under 10 ps on nine more ends, where the flow read +11.9
+ps. The flow's bound falls short of flat timing by up to 11 ps: the
+partition's mean is read alone with an ideal edge at its clock pin, where
+the top's tree gives about 20 ps of slew, and the flat reference, the
+register nearest the mean, sat 207.5 ps after the clock port against about
+190 ps in the flow's sum (the pin's 52 ps and the mean's 138.5 ps). The
+margin is thin, and reading the mean with the top's slew at the pin would
+bring the bound closer to flat timing; that is not done.
+
+The number of delay cells on root-port paths did not fall: hold repair
+still pads every root-port input to the pin reference at FF, and now stops
+on the critical inputs where flat setup would fail, with finer cells (p2:
+1,107 cells of 86.9 um2). The top's hold cells rose from 7.62% to 8.10% of
+its cell area, within the 10% limit, most of it in scan shift (9,834 to
+10,394 cells) and other paths, which the bound does not touch and which
+the route and repair stages, starting from a different state, padded
+differently. The hold channel under leg A keeps its 32 rows.
