@@ -17,8 +17,11 @@ Specification.
 The block is not signed off (README, section 2). Section 10 lists the open
 items that bear on integration.
 
-The figures that depend on the layout are those of the top's layout T24
-and the partition's layout P14. Each of them stands in a table or sentence
+The figures that depend on the layout are those of the top's layout T26
+and the partition's layout P14, measured in the whole run W1. Layout T26
+has layout T24's floorplan, pins, grid, placement and clock trees (its
+placement is byte-identical); it differs in the delay cells and repairs
+after the clock tree, so the tables below that name T24 hold for T26. Each of them stands in a table or sentence
 that names the layout or the run that gave it, and the pin tables of
 sections 3 and 6.1 are written from the views by ``make pin-map``. The rest
 of this document holds for any layout of the same RTL.
@@ -213,16 +216,16 @@ to the four partitions and the elbow. Each pclk runs from its pin to its
 partition's pclk pin, and reg_clk stays within the register block. The
 clock-tree stage bounds the top's leaf clusters to 20 um across, and in
 layout T24 the registers of any one leaf buffer lie within 20.1 um of one
-another. The insertion delays and skews measured on layouts T24 and P14 are
+another. The insertion delays and skews measured on layouts T26 and P14 are
 these. Those of core_clk and the pclks are read flat across both levels.
 
 ==============================  ==========  ==========  ==========  ==========
 Clock                           Insertion   Skew        Target      Run
 ==============================  ==========  ==========  ==========  ==========
-core_clk, SS                    370.4 ps    57.3 ps     600, 100    T25a
-core_clk, FF                    243.7 ps    41.8 ps     600, 100    T25a
-pclk0..3, SS                    198.0 ps    9.6 ps      600, 80     T25a
-reg_clk, SS                     172.4 ps                350         T25a
+core_clk, SS                    373.2 ps    61.1 ps     600, 100    W1
+core_clk, FF                    246.6 ps    45.4 ps     600, 100    W1
+pclk0..3, SS                    197.4 ps    9.6 ps      600, 80     W1
+reg_clk, SS                     172.5 ps                350         W1
 Partition clocks, own tree      160 ps      14 ps       600, 80     P14
 ==============================  ==========  ==========  ==========  ==========
 
@@ -239,7 +242,9 @@ integrator must time the chip against the same one.
 
 - The root ports' delays count from the pclkN pin of the block, because
   the top has no registers of its own on pclk and the partitions'
-  registers lie inside their timing views.
+  registers lie inside their timing views. Read flat, from the mean
+  arrival at the partitions' registers, about 190 ps later at SS, the same
+  budgets also hold on layout T26 (run W1).
 - The register port's delays, and those of the scan ports on core_clk and
   reg_clk, count from the mean arrival of the clock at the top's own
   registers. Each mode's SDC names the register whose arrival serves as
@@ -348,12 +353,12 @@ and the measured drops are given below.
 ===============================  =====  =================================  ==========
 Level and power                  Share  Measured                           Run
 ===============================  =====  =================================  ==========
-Top, sign-off power              2.0%   2.43% on VDD, 2.10% on VSS (open)  T25b
-Top, requirements' macro power   2.0%   1.44% on VDD, 1.17% on VSS         T25b
-Partition, sign-off power        1.0%   0.36% on VDD, 0.36% on VSS         P14
+Top, sign-off power              2.0%   2.43% on VDD, 2.10% on VSS (open)  T27
+Top, requirements' macro power   2.0%   1.37% on VDD, 1.14% on VSS         W1
+Partition, sign-off power        1.0%   0.36% on VDD, 0.36% on VSS         P16
 ===============================  =====  =================================  ==========
 
-On layout T24 the worst drop of the top lies at the register files of the
+On layouts T24 and T26 the worst drop of the top lies at the register files of the
 elbow (destination 1's first header memory on VDD). The sign-off counts
 each register file at its own Liberty power at the workload, where the
 requirements state 3.0 mW for a 128x64 and 2.0 mW for a 64x64. The
@@ -410,7 +415,7 @@ Chains          Clock        Logic                            Flip-flops
 The kit's scan flip-flop has an inverting output only, so a chain inverts
 at each stage, and a chain of odd length returns the inverse of what it
 was given. The project's scan shift test passes a pattern through every
-chain of the routed netlists (run T25, 28 chains of the top and 4 of the
+chain of the routed netlists (run W1, 28 chains of the top and 4 of the
 partition).
 
 9 Views and databases
@@ -456,42 +461,44 @@ extraction rules hold one model, so the three SPEF files of a level
 describe the same wires.
 
 The hold-buffer tally of each level is printed by ``make hold-buffers``.
-Hold cells take 7.62% of the top's cell area in layout T24 (run T25a) and
-5.33% of the partition's in run P14, against limits of 10% and 8%. The table
+Hold cells take 8.10% of the top's cell area in layout T26 (run W1) and
+5.33% of the partition's in layout P14 (run W1), against limits of 10% and
+8%. The table
 below splits them by the class of path that each cell's ends stand for.
 
 ====================================  ==================  ==================
 Path class                            Top, cells (area)   Partition, cells
                                                           (area)
 ====================================  ==================  ==================
-Root-port inputs and outputs          4,088 (332.6 um2)   404 (30.2 um2)
-Crossbar writes into register files   7 (0.5 um2)         0
-Scan shift                            9,834 (602.6 um2)   3,123 (182.6 um2)
-Other                                 3,898 (250.5 um2)   111 (6.8 um2)
-All, share of the cell area           17,827, 7.62%       3,638, 5.33%
+Root-port inputs and outputs          4,200 (339.2 um2)   404 (30.2 um2)
+Crossbar writes into register files   2 (0.1 um2)         0
+Scan shift                            10,394 (639.1 um2)  3,123 (182.6 um2)
+Other                                 4,402 (288.4 um2)   111 (6.8 um2)
+All, share of the cell area           18,998, 8.10%       3,638, 5.33%
 ====================================  ==================  ==================
 
-Of the top's root-port cells, ports 0 to 3 take 999, 988, 1,053 and 1,048.
+Of the top's root-port cells, ports 0 to 3 take 1,004, 1,002, 1,107 and
+1,087.
 
 10 Open items
 -------------
 
 The items below were open on layout T16 and bear on integration. Their
-figures on layout T24 come from its sign-off, and each item that stays open
-stands in the sign-off's list of open items (``signoff/pending``) with its
-figure.
+figures on layout T26 come from the whole run W1, and each item that stays
+open stands in the sign-off's list of open items (``signoff/pending``) with
+its figure.
 
 =======================  ================================  ==========  ===================================
 Item                     Figure                            Run         Bearing on integration
 =======================  ================================  ==========  ===================================
-Top static IR drop       2.43% VDD, 2.10% VSS (open)       T25b        over the top's 2.0% share at the
-                                                                       register files' Liberty power, 1.44%
+Top static IR drop       2.43% VDD, 2.10% VSS (open)       T27         over the top's 2.0% share at the
+                                                                       register files' Liberty power, 1.37%
                                                                        at the specified macro power
-Flat setup, func, SS     -38.3 ps on p2_rx_valid           T25a        a root-port input may arrive at most
-                                                                       about 410 ps after the mean register
-                                                                       clock read flat, not 450 ps
-Flat core_clk skew, SS   57.3 ps, closed                   T25a        none
-Clock slew, TT           27.8 ps, closed                   T25a        none
+Flat setup, func, SS     +0.8 ps, closed                   W1          a root-port input may arrive 450 ps
+                                                                       after the mean register clock read
+                                                                       flat, with 0.8 ps to spare
+Flat core_clk skew, SS   61.1 ps, closed                   W1          none
+Clock slew, TT           28.2 ps, closed                   T27         none
 =======================  ================================  ==========  ===================================
 
 The partition's utilization, 65.1% in run P13, is 57.2% in run P14, within

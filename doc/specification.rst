@@ -840,6 +840,7 @@ T16 with M6 doubled over the elbow          2.24% (VDD)         n/m             
 T16 with M6 tripled over the elbow          1.80% (VDD)         n/m                 X7c
 T16 with the pin-edge M5 straps             2.42% (VDD)         1.15% (VDD)         X7e
 T24, VDD / VSS                              2.43% / 2.10%       1.44% / 1.17%       T25b
+T26, VDD / VSS                              2.43% / 2.10%       1.37% / 1.14%       W1
 ==========================================  ==================  ==================  ======
 
 With the pin-edge straps the worst nodes are the register files themselves.
@@ -967,6 +968,19 @@ Partition reset and ``cfg_`` pins  none         one pclk period (1000 ps) from t
 
 The partition's timing views for the top are written with scan_mode held low.
 
+The top's budgets count from the mean clock arrival at the registers. The
+root ports' registers lie inside the partitions, so the top's own timing
+counts the ``pN_`` inputs from the pclkN pin, while flat timing counts them from
+the partitions' registers, which see pclk about 200 ps later at SS. Hold at
+FF then asks the top for delay cells that take about twice their FF delay at
+SS. Once the clock tree is built, the layout flow (the constraint file
+without a mode) therefore also bounds each ``pN_`` input, and each scan input of
+a chain on pclkN, at 450 ps after the partition's clock pin plus the
+partition's mean register arrival at SS (138.5 ps, written by the
+partition's flow from its routed layout), so that hold repair leaves the
+setup that flat timing needs. The sign-off modes keep the pin reference;
+the flow's bound only adds to it (layout T26).
+
 ingress_ready is not registered first (section 6.2), and it drives the clock
 gate of the ingress output register, which sits ahead of the clock tree and so
 sees its clock about 150 ps early. With 150 ps inside the partition that path
@@ -995,7 +1009,10 @@ the partitions' registers, and the delay cells then spend the 150 ps that the
 partition leaves to the top's buffer and wire and more. The two readings of
 one budget do not agree. In layout T24 the top puts 316 ps of delay cells at
 SS on p2_rx_valid, which then misses flat setup at SS by 38.3 ps (run T25a),
-while read flat at FF it keeps 144 ps of hold beyond its limit.
+while read flat at FF it keeps 144 ps of hold beyond its limit. The layout
+flow therefore also bounds the root-port inputs from the partitions'
+registers, as given above, and layout T26 meets both readings: flat setup at
+SS +0.8 ps, the top's hold at FF +18.1 ps on p2_rx_valid (run W1).
 
 Setup and hold must be met in both modes at each level and flat. SLVT cells are
 at most 25% of the cells at each level, and hold buffers take under 10% of the

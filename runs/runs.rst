@@ -48,6 +48,9 @@ T24    bejar_p2p    78b8756     routed, repair  met (flow)  0           met     
 T22d   bejar_p2p    8f5b44b     function        n/m         n/m         n/m       n/m    n/m          lock to gatesim on layout T22, PASS
 P15    bejar_port   8a48a1c     sign-off        +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, figures recorded
 T25    bejar_p2p    78b8756     split sign-off  see record  see record  see rec.  0      0            15,653 um2, layout T24, IR open
+T26    bejar_p2p    f24d8a9     routed, repair  met (flow)  0           met       12     0            root-port inputs from the partition's registers
+P16    bejar_port   f24d8a9     sign-off        +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, in run W1
+T27    bejar_p2p    f24d8a9     sign-off        see record  see record  see rec.  0      0            layout T26, whole run in W1
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -81,12 +84,27 @@ T25 is the sign-off command on layout T24 in four runs side by side
 (``--only``, each with its own folder), which together hold every check of a
 whole run; T22d ran the function checks on layout T22.
 
+T26 is the top rebuilt with the root-port inputs timed in the flow from the
+partitions' registers (``runs/x8_root_port_timing.rst``); its placement is
+byte-identical to T24's. W1 is one ``make signoff`` from a clean clone of
+commit f24d8a9 with figures recorded (``SIGNOFF_RECORD=1``): the partition's
+sign-off P16 beside the top's sign-off T27, then the project's own checks.
+RB1 and RB2 rebuilt both levels from clean clones of commits fad4e50 and
+f24d8a9 (whose layout inputs are the same) into empty build folders at the
+default thread counts, in 18 min 49 s beside run W1 and 13 min 27 s: every
+stage's output compared equals W1's, the netlists, timing views, SPEF and
+routed DEF files byte for byte and the GDS files once the dates in their
+library and structure headers are left out (a comparison made outside the
+project's scripts). ci6 is ``.ci/run`` in a clean clone of fad4e50 with an
+empty HOME: CI PASS in 20 min 51 s.
+
 X6 to X8 are trials of this closure, with scripts not committed: X6a to X6d
 route-stage variants on T20's tree (a higher M6 adjustment, a 30 um leaf
 bound, the old tree, less M6 over the register files), X7a to X7e the
 sign-off's IR solver on copies of T16 with straps added (VDD only), and X8a
 and X8b the partition's pclk tree with early root-port registers and with
-faster trees, judged at the tree.
+faster trees, judged at the tree, and X8c the flow's bound from the
+partition's registers read on the routed T24 without rebuilding it.
 
 T12, X1 to X5 are trials whose scripts are not committed: T12 a top
 layout that also buffers the inputs left bare (electrical and slack checks

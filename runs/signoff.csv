@@ -1,18 +1,18 @@
 name,figure,value
 bejar_p2p,bench_port_rate_pct,100
-bejar_p2p,cell_area_um2,15520.8
-bejar_p2p,core_area_um2,137781
-bejar_p2p,die_area_um2,139389
+bejar_p2p,cell_area_um2,15723.6
+bejar_p2p,core_area_um2,146139
+bejar_p2p,die_area_um2,147796
 bejar_p2p,excepted_endpoints,9912
 bejar_p2p,exceptions,19
-bejar_p2p,hold_slack_ns,0.01044
+bejar_p2p,hold_slack_ns,0.013237
 bejar_p2p,max_delays_ns,11.8889
 bejar_p2p,period_ns,0.888889
-bejar_p2p,power_mw,330.841
-bejar_p2p,setup_slack_ns,0.018528
+bejar_p2p,power_mw,260.661
+bejar_p2p,setup_slack_ns,0.015261
 bejar_p2p,synth_cells,76745
 bejar_p2p,timed_endpoints,93208
-bejar_p2p,wire_length_um,1.51033e+06
+bejar_p2p,wire_length_um,1.53894e+06
 bejar_port,bench_port_rate_pct,100
 bejar_port,cell_area_um2,4118.5
 bejar_port,core_area_um2,7255.94
