@@ -160,6 +160,7 @@ Records:
 - ``t19_top_ir.rst``: the top's IR drop under the changed limits, the
   analyzer's unconnected via points, the grid trials and the pin-edge
   straps (T19, X7, T21, T24, T25).
+- ``w1_release_signoff.rst``: the whole sign-off of release 1.0, its log excerpts, summary and length (W1, P16, T27).
 - ``x8_root_port_timing.rst``: the root ports' budget read from two
   references, the partition's pclk trials and the flat result (X8, T25).
 - ``t13_top_signoff.rst``: the top's input buffers and fed M7 straps, the
