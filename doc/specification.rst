@@ -799,10 +799,30 @@ and M6 strap it crosses, because the pin buffers and clock leaves there draw
 the most current of any cells (21 edges, the other seven having a core pair
 within 0.2 um). Taps are placed every 25 um at both levels.
 
-The static IR-drop limit of 3% per rail is split 1.0% (7.0 mV) to the partition
-and 2.0% (14.0 mV) to the top, since their drops add. The drop is judged at the
-typical corner's 0.7 V. For IR, a 128x64 macro
-draws 3.0 mW and a 64x64 macro 2.0 mW.
+The static IR-drop limit of 3% per rail is split between the levels, since
+their drops add: 2.5% (17.5 mV) to the top and 0.5% (3.5 mV) to the partition.
+The drop is judged at the typical corner's 0.7 V. For IR, a 128x64 macro draws
+3.0 mW and a 64x64 macro 2.0 mW.
+
+The first split, 2.0% to the top and 1.0% to the partition, was fixed before
+either level was laid out. It was set anew from the routed figures at the
+sign-off's own power, with the sum held at 3%:
+
+=========  ==========  =========================  ===========  =========  ===============
+Level      First       Measured, VDD / VSS        Run          Share      Margin on the
+           share                                                          worse rail
+=========  ==========  =========================  ===========  =========  ===============
+Partition  1.0%        0.36% / 0.36% (2.5 mV)     P16 in W1    0.5%       0.14% (1.0 mV)
+Top        2.0%        2.43% / 2.10% (17.0 mV)    T27 in W1    2.5%       0.07% (0.5 mV)
+=========  ==========  =========================  ===========  =========  ===============
+
+The partition holds no macro and its drop is set by its rails and straps; the
+top's is set by the register files (below). The top's margin is thin: a layout
+change that adds current at the elbow, or moves a register file away from its
+M5 pin-edge straps, must be measured again before it lands. The project's own
+solve at this section's macro power (3.0 and 2.0 mW a register file, ``make
+ir-spec-power``) stays a check of every ``make signoff`` and is held to the
+top's share of 2.5%.
 
 The top is fed at the chip grid's via points on its M7 straps, which must be on
 a 20 x 20 um grid. The pitch follows from the densest region, the elbow. The
@@ -821,7 +841,8 @@ M7 drop          via points 20 um apart, J x 5 x 0.74 x 20^2 / 8      1.1 mV
 M6 drop          M7 straps 5 um apart, J x 4 x 1.32 x 5^2 / 8         0.1 mV
 ===============  ===================================================  ===========
 
-The estimate gives the straps 1.2 mV of the top's 14.0 mV. It takes every M7
+The estimate gives the straps 1.2 mV of the top's 17.5 mV (14.0 mV under the
+first split). It takes every M7
 strap as fed, where only the strap under a via point is, one in four of each
 net in a 20 um column, and it leaves out the vias, the register files' M5
 straps and the rails. The layout measures more. The sign-off counts each
@@ -847,8 +868,9 @@ With the pin-edge straps the worst nodes are the register files themselves.
 Their current spreads sideways from the fed M7 straps, 20 um apart, on M6
 alone, and M6 is also the only horizontal layer for the signals that cross
 the register-file columns: M6 tripled over the elbow (layout T21) did not
-route. The top's IR drop at the sign-off's macro power therefore stays open,
-and at this section's macro power it is within the 2.0% share.
+route. Under the first split the top's IR drop at the sign-off's macro power
+stayed open against 2.0%; under the present split it is within the top's 2.5%
+share at both powers.
 
 13 Clock trees and scan
 -----------------------

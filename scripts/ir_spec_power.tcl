@@ -8,7 +8,7 @@
 # takes for IR, and the net is fed at the chip's via points of the
 # committed sources file.
 set spec_mw   {fakeregfile_128x64 3.0 fakeregfile_64x64 2.0}
-set limit_pct 2.0
+set limit_pct 2.5   ;# the top's share of the 3% per rail (specification, section 12)
 set volts     0.7
 set via_um    0.48
 set along_um  0.66
