@@ -26,9 +26,9 @@ T6     bejar_p2p    a7a45af     routed          met (flow)  0           met     
 T7     bejar_p2p    a12e02e     routed, repair  met (flow)  0           met       0      0            n/r
 P10    bejar_port   c4d40ad     sign-off        +14.1 ps    0           +9.4 ps   0      0            4,106 um2 (65.1%), PASS
 T8     bejar_p2p    a7a45af     sign-off, part  n/m         n/m         n/m       0      n/m          layout T6, stopped early
-T9     bejar_p2p    c4d40ad     sign-off        see record  see record  see rec.  0      0            15,240 um2, layout T7
+T9     bejar_p2p    c4d40ad     sign-off        +239.7 ps   0           +7.6 ps   0      0            15,240 um2, layout T7
 T10    bejar_p2p    7cb323b     routed, repair  met (flow)  0           met       0      0            output port buffers
-T11    bejar_p2p    7cb323b     sign-off        see record  see record  see rec.  0      0            15,554 um2, layout T10
+T11    bejar_p2p    7cb323b     sign-off        +17.5 ps    0           +11.5 ps  0      0            15,554 um2, layout T10
 P11    bejar_port   7c5585c     sign-off        +14.1 ps    0           +9.4 ps   0      0            layout of P10, PASS
 T13    bejar_p2p    a2ef0df     routed, repair  met (flow)  0           met       0      0            input buffers, 1.6 um fed M7 straps
 T14    bejar_p2p    a2ef0df     sign-off, cut   n/m         n/m         n/m       0      32 (M7.W.2)  layout T13, no verdict (machine stop)
@@ -37,7 +37,7 @@ P12    bejar_port   bd1c5f3     sign-off        +14.1 ps    0           +9.4 ps 
 T16    bejar_p2p    b2a409e     routed, repair  met (flow)  0           met       0      0            fed M7 straps split in three
 T17    bejar_p2p    b2a409e     sign-off, part  n/m         n/m         n/m       0      n/m          layout T16, no verdict (machine stop)
 P13    bejar_port   b2a409e     sign-off        +14.1 ps    0           +9.4 ps   0      0            rebuilt from b2a409e, PASS
-T18    bejar_p2p    b2a409e     sign-off        see record  see record  see rec.  0      0            15,428 um2, layout T16 rebuilt
+T18    bejar_p2p    b2a409e     sign-off        +18.5 ps    0           +10.4 ps  0      0            15,428 um2, layout T16 rebuilt
 P14    bejar_port   da1d819     sign-off        +13.4 ps    0           +10.0 ps  0      0            4,148 um2 (57.2%), record changed
 T19    bejar_p2p    b2d3f31     sign-off, IR    n/m         n/m         n/m       0      n/m          layout T16, changed limits
 T20    bejar_p2p    da1d819\*   routed          n/m         n/m         n/m       78     90           larger outline, 20 um leaves
@@ -47,10 +47,10 @@ T23    bejar_p2p    8f5b44b\*   routed          n/m         n/m         n/m     
 T24    bejar_p2p    78b8756     routed, repair  met (flow)  0           met       17     0            pin-edge M5 straps, M3 pads
 T22d   bejar_p2p    8f5b44b     function        n/m         n/m         n/m       n/m    n/m          lock to gatesim on layout T22, PASS
 P15    bejar_port   8a48a1c     sign-off        +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, figures recorded
-T25    bejar_p2p    78b8756     split sign-off  see record  see record  see rec.  0      0            15,653 um2, layout T24, IR open
+T25    bejar_p2p    78b8756     split sign-off  +25.0 ps    0           +12.2 ps  0      0            15,653 um2, layout T24, IR open
 T26    bejar_p2p    f24d8a9     routed, repair  met (flow)  0           met       12     0            root-port inputs from the partition's registers
 P16    bejar_port   f24d8a9     sign-off        +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, in run W1
-T27    bejar_p2p    f24d8a9     sign-off        see record  see record  see rec.  0      0            layout T26, whole run in W1
+T27    bejar_p2p    f24d8a9     sign-off        +15.3 ps    0           +13.2 ps  0      0            layout T26, whole run in W1
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -65,6 +65,13 @@ and the rest had passed on the same constraints (run P6, not kept as a row
 because it was superseded by P7's hold margin). The overflow of T1 comes from
 a trial global route outside the flow. "n/m"
 means not measured at that stage, and "n/r" not recorded.
+
+The top's sign-off rows (T9, T11, T18, T25, T27) give the worst setup and
+hold slack of the sign-off command's slack check over both modes and its
+corners: T18 and T27 from the figures that the run wrote to
+``runs/signoff.csv`` (setup_slack_ns, hold_slack_ns), T9, T11 and T25
+(its part T25a) from the slack reports quoted in their run records. TNS is
+0 in each, since the slack check passed with no negative slack.
 
 T11b and T11c are runs of some of the sign-off command's checks on layout T10:
 the function checks with the stronger top bench (commit 7c5585c), and the

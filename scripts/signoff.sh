@@ -32,15 +32,18 @@ own_check() {
 # A sign-off run passes as SIGNOFF PASS, stays open as SIGNOFF OPEN. The
 # partition runs on four jobs and the top on ten, whose timing audits and
 # DRC windows run side by side (SIGNOFF_JOBS_PORT, SIGNOFF_JOBS_TOP). With
-# SIGNOFF_RECORD=1 each run writes its figures to runs/signoff.csv.
-record=()
-if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then record=(--record); fi
+# SIGNOFF_RECORD=1 each run writes its figures to runs/signoff.csv, and
+# with SIGNOFF_RELEASE=1 each run applies the release bars, under which an
+# item listed in signoff/pending fails the run.
+options=()
+if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then options+=(--record); fi
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then options+=(--release); fi
 
 signoff_start() {
   local name=$1 jobs=$2
-  echo "=== $name: signoff run signoff/$name.toml -j $jobs ${record[*]}"
+  echo "=== $name: signoff run signoff/$name.toml -j $jobs ${options[*]}"
   { local start=$SECONDS
-    signoff run "signoff/$name.toml" -j "$jobs" "${record[@]}" >"$out/$name.log" 2>&1
+    signoff run "signoff/$name.toml" -j "$jobs" "${options[@]}" >"$out/$name.log" 2>&1
     echo "run length: $((SECONDS - start)) s" >>"$out/$name.log"; } &
 }
 
