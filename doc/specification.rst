@@ -919,11 +919,12 @@ builder takes the planned offsets as latencies on the macros' clock pins and
 builds them as skew. The routed offsets lie within 93 ps of the balanced tree.
 
 Every scheduled endpoint of both levels is listed by instance and pin in the
-Bejar-P2P Clock Offsets, section 3, and each group's planned offset and routed
-range at SS and at FF are given in its table of scheduled offsets (section 2).
-At each corner a routed offset may lie at most 10 ps outside its group's
-routed range, and never more than 130 ps from the balanced tree. The
-tolerance is a tenth of core_clk's skew target. Layouts T13 and T16, which
+Bejar-P2P Clock Offsets, section 3, with its planned offset and its own routed
+offset at SS and at FF, and each group's planned offset and routed range are
+given in its table of scheduled offsets (section 2). At each corner a routed
+offset may lie at most 10 ps from its endpoint's listed value and at most 10
+ps outside its group's routed range, and never more than 130 ps from the
+balanced tree. The tolerance is a tenth of core_clk's skew target. Layouts T13 and T16, which
 share their cells and signal wires, read the same to within 0.1 ps (runs T14
 and T18), so an offset that leaves its range by more than 10 ps has a changed
 tree behind it, and the ranges are then measured again on that layout.

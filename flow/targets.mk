@@ -11,7 +11,7 @@ TARGETS_BUILD := $(BUILD)/targets
 STA           := sta -no_splash -threads 1 -exit
 LAYOUT_DB     := openroad -no_splash -threads 1 -exit
 
-.PHONY: targets flat-timing clock-trees offset-check ir-spec-power slvt-share hold-buffers utilization
+.PHONY: targets flat-timing clock-trees offset-check offset-rows ir-spec-power slvt-share hold-buffers utilization
 
 targets: flat-timing clock-trees offset-check ir-spec-power slvt-share hold-buffers utilization
 
@@ -81,3 +81,10 @@ hold-buffers-top:
 
 utilization:
 	$(call own_target,utilization.log,OUT=$(PORT_OUT),$(LAYOUT_DB) scripts/utilization.tcl)
+
+# The endpoint rows of the offsets document, generated from the offset
+# check's reports at SS and FF (run offset-check first; RUN names the run
+# whose extraction they read)
+offset-rows:
+	@test -n "$(RUN)" || { echo "offset-rows: give RUN, the run whose extraction the reports read"; exit 1; }
+	python3 scripts/offset_rows.py $(OFFSET_TABLE) $(TARGETS_BUILD) $(RUN)

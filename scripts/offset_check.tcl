@@ -12,7 +12,8 @@ if {[catch {
   # ====================================================================
 
   # Largest offset from the balanced tree, and how far a routed offset
-  # may lie outside its row's routed range
+  # may lie from its endpoint's routed value and outside its group's
+  # routed range (Bejar-P2P Specification, section 13.1)
   set offset_limit 130.0
   set tolerance    10.0
 
@@ -142,18 +143,32 @@ if {[catch {
                              range [dict get $range $corner]]
   }
 
-  # Endpoints by instance and pin
+  # Endpoints by instance and pin, each with its group's planned offset
+  # and its own routed offset at SS and at FF ("-71.3 ps")
   set endpoints {}
-  foreach row [table_rows $tables $table_path {Instance Pin Group}] {
+  set routed    {}
+  foreach row [table_rows $tables $table_path {Instance Pin Group Planned "Routed at SS" "Routed at FF"}] {
     lassign $row line cells
-    lassign $cells instance pin group
+    lassign $cells instance pin group planned ss ff
     set where "$table_path:$line"
     if {![regexp {^``([^`]+)``$} $instance -> instance]} { error "$where: instance '$instance' not in literal quotes" }
     if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $pin]} { error "$where: pin '$pin'" }
     if {![dict exists $groups $group]} { error "$where: no group '$group'" }
+    if {$planned eq "balanced"} {
+      set planned 0.0
+    } elseif {![regexp "^($number) ps\$" $planned -> planned]} {
+      error "$where: planned offset '$planned'"
+    }
+    if {$planned != [dict get $groups $group planned]} {
+      error "$where: planned offset $planned ps differs from group '$group'"
+    }
+    set value [dict get [dict create SS $ss FF $ff] $corner]
+    if {![regexp "^($number) ps\$" $value -> value]} { error "$where: routed offset at $corner '$value'" }
+    if {abs($value) > $offset_limit} { error "$where: $value ps in the table is beyond $offset_limit ps" }
     set name $instance/$pin
     if {[dict exists $endpoints $name]} { error "$where: $name given twice" }
     dict set endpoints $name $group
+    dict set routed $name $value
   }
   dict for {name values} $groups {
     set listed [llength [lsearch -all -exact [dict values $endpoints] $name]]
@@ -262,7 +277,13 @@ if {[catch {
       set offset [expr {$time - $mean}]
       set low    [expr {[dict get $row low] - $tolerance}]
       set high   [expr {[dict get $row high] + $tolerance}]
+      set listed [dict get $routed $name]
       set verdict ok
+      if {abs($offset - $listed) > $tolerance} {
+        set verdict MISS
+        lappend misses [format "%s reads %+.1f ps, %+.1f ps from its row's %+.1f ps (%.0f ps allowed)" \
+                          $name $offset [expr {$offset - $listed}] $listed $tolerance]
+      }
       if {abs($offset) > $offset_limit} {
         set verdict MISS
         lappend misses [format "%s is %+.1f ps off the balanced tree, beyond %.0f ps" $name $offset $offset_limit]
@@ -272,7 +293,7 @@ if {[catch {
         lappend misses [format "%s reads %+.1f ps, outside %+.0f to %+.0f ps (group '%s' %s, %.0f ps either side)" \
                           $name $offset $low $high $group [dict get $row range] $tolerance]
       }
-      lappend results [list $name $group $time $offset $low $high $verdict]
+      lappend results [list $name $group $time $offset $low $high $verdict $listed]
     }
   }
 
@@ -308,11 +329,11 @@ if {[catch {
   set report $::env(REPORTS)/offset_check_$corner.rpt
   set channel [open $report w]
   puts $channel "Scheduled clock offsets of $top at $corner against $table_path, in ps\n"
-  puts $channel "  latency   offset  window          group           verdict  pin"
+  puts $channel "  latency   offset      row  window          group           verdict  pin"
   foreach entry [lsort -real -index 3 $results] {
-    lassign $entry name group time offset low high verdict
-    puts $channel [format "  %7.1f  %+7.1f  %+5.0f to %+4.0f  %-14s  %-7s  %s" \
-                     $time $offset $low $high $group $verdict $name]
+    lassign $entry name group time offset low high verdict listed
+    puts $channel [format "  %7.1f  %+7.1f  %+7.1f  %+5.0f to %+4.0f  %-14s  %-7s  %s" \
+                     $time $offset $listed $low $high $group $verdict $name]
   }
   dict for {clock entries} $worst {
     puts $channel "\n  Balanced sinks of $clock furthest from its mean"
