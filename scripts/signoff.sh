@@ -34,8 +34,13 @@ own_check() {
 # DRC windows run side by side (SIGNOFF_JOBS_PORT, SIGNOFF_JOBS_TOP). With
 # SIGNOFF_RECORD=1 each run writes its figures to runs/signoff.csv, and
 # with SIGNOFF_RELEASE=1 each run applies the release bars, under which an
-# item listed in signoff/pending fails the run.
+# item listed in signoff/pending fails the run and the figures are compared
+# with the record, not written.
 options=()
+if [[ ${SIGNOFF_RECORD:-0} == 1 && ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+  echo "SIGNOFF SCRIPT FAIL: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other, since a release run compares its figures with the record"
+  exit 1
+fi
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then options+=(--record); fi
 if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then options+=(--release); fi
 
