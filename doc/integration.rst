@@ -14,11 +14,13 @@ via points on its M7 straps. Its ports, registers and protocols are given
 in the Bejar-P2P Interface document, and its design in the Bejar-P2P
 Specification.
 
-The block is not signed off (README, section 2). Section 10 lists the open
-items that bear on integration.
+Release 1.1 is signed off: both levels gave SIGNOFF PASS under the release
+bars in run W2 (README, section 1). Section 10 lists the items that bore on
+integration and how each was closed.
 
 The figures that depend on the layout are those of the top's layout T26
-and the partition's layout P14, measured in the whole run W1. Layout T26
+and the partition's layout P14, measured in the whole run W1 and again,
+equal, in the release run W2. Layout T26
 has layout T24's floorplan, pins, grid, placement and clock trees (its
 placement is byte-identical); it differs in the delay cells and repairs
 after the clock tree, so the tables below that name T24 hold for T26. Each of them stands in a table or sentence

@@ -51,6 +51,9 @@ T25    bejar_p2p    78b8756     split sign-off  +25.0 ps    0           +12.2 ps
 T26    bejar_p2p    f24d8a9     routed, repair  met (flow)  0           met       12     0            root-port inputs from the partition's registers
 P16    bejar_port   f24d8a9     sign-off        +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, in run W1
 T27    bejar_p2p    f24d8a9     sign-off        +15.3 ps    0           +13.2 ps  0      0            layout T26, whole run in W1
+O1     both         e0c638f     extraction      n/m         n/m         n/m       0      n/m          layouts T26, P14 rebuilt, offset rows
+P17    bejar_port   895cb65     release         +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, in run W2
+T28    bejar_p2p    895cb65     release         +15.3 ps    0           +13.2 ps  0      0            layout T26, PASS, in run W2
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -104,6 +107,16 @@ routed DEF files byte for byte and the GDS files once the dates in their
 library and structure headers are left out (a comparison made outside the
 project's scripts). ci6 is ``.ci/run`` in a clean clone of fad4e50 with an
 empty HOME: CI PASS in 20 min 51 s.
+
+O1 rebuilt both levels of commit e0c638f (whose layout inputs are those of
+f24d8a9) into an empty build folder in 11 min 4 s and ran the sign-off
+command's extraction alone (``--only parasitics``) on each, for the offset
+table's endpoint rows. W2 is one ``SIGNOFF_RELEASE=1 make signoff`` from a
+clean clone of commit 895cb65 on O1's build folder: the partition's release
+run P17 beside the top's release run T28, then the own checks, 2 h 42 min 41
+s in all (``runs/w2_release_signoff.rst``). ci8 is ``.ci/run`` in a clean
+clone of 895cb65 with an empty HOME, at the lowest priority beside run W2:
+CI PASS in 21 min 7 s.
 
 X6 to X8 are trials of this closure, with scripts not committed: X6a to X6d
 route-stage variants on T20's tree (a higher M6 adjustment, a 30 um leaf
@@ -168,6 +181,9 @@ Records:
   analyzer's unconnected via points, the grid trials and the pin-edge
   straps (T19, X7, T21, T24, T25).
 - ``w1_release_signoff.rst``: the whole sign-off of release 1.0, its log excerpts, summary and length (W1, P16, T27).
+- ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
+  IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
+  T28).
 - ``x8_root_port_timing.rst``: the root ports' budget read from two
   references, the partition's pclk trials and the flat result (X8, T25).
 - ``t13_top_signoff.rst``: the top's input buffers and fed M7 straps, the
