@@ -11,7 +11,7 @@ TARGETS_BUILD := $(BUILD)/targets
 STA           := sta -no_splash -threads 1 -exit
 LAYOUT_DB     := openroad -no_splash -threads 1 -exit
 
-.PHONY: targets flat-timing clock-trees offset-check offset-rows ir-spec-power slvt-share hold-buffers utilization
+.PHONY: targets flat-timing clock-trees offset-check offset-rows ir-spec-power slvt-share hold-buffers hold-buffers-stage utilization
 
 targets: flat-timing clock-trees offset-check ir-spec-power slvt-share hold-buffers utilization
 
@@ -78,6 +78,14 @@ hold-buffers-port:
 
 hold-buffers-top:
 	$(call own_target,hold_buffers_top.log,OUT=$(TOP_OUT),$(LAYOUT_DB) scripts/hold_buffers.tcl)
+
+# The same tally of both levels' databases at a layout stage, read by the
+# router, since OpenROAD cannot read them
+HOLD_STAGE ?= 5_cts
+
+hold-buffers-stage:
+	$(call own_target,hold_buffers_port_$(HOLD_STAGE).log,DATABASE=$(PORT_BUILD)/$(HOLD_STAGE).odb,$(PNR) -exit scripts/hold_buffers.tcl)
+	$(call own_target,hold_buffers_top_$(HOLD_STAGE).log,DATABASE=$(TOP_BUILD)/$(HOLD_STAGE).odb,$(PNR) -exit scripts/hold_buffers.tcl)
 
 utilization:
 	$(call own_target,utilization.log,OUT=$(PORT_OUT),$(LAYOUT_DB) scripts/utilization.tcl)

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------
 
 # Run in openroad from the project root with OUT, a level's sign-off
-# folder. Hold buffers stay under 8% of a partition's cell area and
-# under 10% of the top's. HOLD_LIMIT_PCT may set a lower limit.
+# folder, or in the router with DATABASE, a stage's database. Hold
+# buffers stay under 8% of a partition's cell area and under 10% of the
+# top's. HOLD_LIMIT_PCT may set a lower limit.
 set limits_pct {bejar_port 8.0 bejar_p2p 10.0}
 
 # Root ports by level: the top's pN_ ports and the partition's pclk side
@@ -20,7 +21,11 @@ set titles     {
 }
 
 if {[catch {
-  set database $::env(OUT)/layout/final.odb
+  if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} {
+    set database $::env(DATABASE)
+  } else {
+    set database $::env(OUT)/layout/final.odb
+  }
   if {![file readable $database]} { error "missing $database" }
   read_db $database
   set block [ord::get_db_block]
@@ -80,9 +85,10 @@ if {[catch {
 
   # Buffers, delay cells and inverters pass a signal on, so a hold cell's
   # path is followed through them to the pins it starts and ends at. The
-  # scan chains leave some flip-flops through an inverter.
+  # scan chains leave some flip-flops through an inverter, and a lock-up
+  # latch (DLL) passes a chain's bit on in shift.
   proc passes {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|DLL)} [[$inst getMaster] getName]
   }
 
   proc signal_net {inst output} {
@@ -219,6 +225,8 @@ if {[catch {
   set hold_pct [expr {100.0 * $total_area / $cell_area}]
   puts [format "%-42s %7d %10.1f %7.2f%%" "all hold cells" $total $total_area $hold_pct]
   puts "$all_resized of them are delay cells that hold repair resized, $mixed are on paths of two classes and take the first"
+  set latches [tcl::mathop::+ 0 {*}[lmap {name count} $masters { expr {[string match DLL* $name] ? $count : 0} }]]
+  puts [format "%-42s %7d" "lock-up latches on the scan chains" $latches]
   foreach port [lsort [dict keys $by_port]] {
     lassign [dict get $by_port $port] count port_area
     puts [format "%-42s %7d %10.1f" "  root port $port" $count $port_area]
