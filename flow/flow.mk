@@ -83,7 +83,7 @@ picture-port: runs/bejar_port_place.png
 # Partition clock trees, routing and GDS
 # ======================================================================
 
-$(PORT_BUILD)/cts.stamp: $(PORT_BUILD)/4_place.odb $(PORT_SCRIPTS) flow/corners.tcl flow/bejar_port/cts.tcl FORCE
+$(PORT_BUILD)/cts.stamp: $(PORT_BUILD)/4_place.odb $(PORT_SCRIPTS) flow/corners.tcl flow/scan.tcl flow/bejar_port/cts.tcl FORCE
 	$(stamp)
 
 $(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/cts.stamp

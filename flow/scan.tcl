@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# scan.tcl: scan flop swap and chain stitching by place
+# scan.tcl: scan flops, chains by place and by clock tree
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -67,9 +67,10 @@ proc scan_domains {clocks} {
 # Order
 # ======================================================================
 
-# Bands of ten rows, walked west to east and back, from south to north
-proc serpentine {flops} {
-  set band [ord::microns_to_dbu 2.7]
+# Bands of ten rows, or of the height given in um, walked west to east
+# and back, from south to north
+proc serpentine {flops {height 2.7}} {
+  set band [ord::microns_to_dbu $height]
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
@@ -139,4 +140,266 @@ proc stitch_domain {domains clock chains} {
     stitch $chain [keep_end_settled [lrange $order $first $last]]
     incr index
   }
+}
+
+# ======================================================================
+# Order by clock tree
+# ======================================================================
+
+# Buffers and inverters, the cells whose only signal pins are A and Y
+proc passes_on {inst} {
+  set pins [lsort [lmap mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    $mterm getName
+  }]]
+  expr {$pins eq {A Y}}
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend loads $bterm }
+  }
+  return $loads
+}
+
+# Chain k's first flop, behind the buffers of scan_in[k], and its last,
+# ahead of those of scan_out[k]
+proc chain_first {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} { error "scan: scan_in\[$chain\] reaches [llength $loads] pins at once" }
+    set inst [$loads getInst]
+    if {[[$loads getMTerm] getName] eq "SI"} { return $inst }
+    if {![passes_on $inst]} { error "scan: scan_in\[$chain\] reaches [$inst getName]" }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+proc chain_last {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "scan: nothing drives scan_out\[$chain\]" }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return $inst }
+    if {![passes_on $inst]} { error "scan: scan_out\[$chain\] comes from [$inst getName]" }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Buffers and inverters left driving nothing are removed with their nets,
+# back to the flop or port that fed them. A scan flop's QN net without
+# loads is scan-only and goes too.
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {[passes_on $inst]} {
+      set net_in [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $net_in
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      $driver disconnect
+      odb::dbNet_destroy $net
+      return
+    } else {
+      return
+    }
+  }
+}
+
+# A domain's flops grouped by the net at their clock pin, the nets in a
+# serpentine of their drivers' places, and each net's flops walked from
+# the one nearest to where the chain stands
+proc leaf_order {flops height} {
+  set leaves {}
+  foreach flop $flops {
+    lassign $flop inst
+    dict lappend leaves [[$inst findITerm CLK] getNet] $flop
+  }
+  set places {}
+  dict for {net members} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+    } else {
+      lassign [lindex $members 0] inst x y
+    }
+    lappend places [list $net $x $y]
+  }
+
+  set order {}
+  set walk [serpentine $places $height]
+  lassign [lsearch -inline -index 0 $places [lindex $walk 0]] net here_x here_y
+  foreach net $walk {
+    set rest [dict get $leaves $net]
+    while {[llength $rest]} {
+      set best 0
+      set nearest {}
+      set index 0
+      foreach flop $rest {
+        lassign $flop inst x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set best $index
+        }
+        incr index
+      }
+      lassign [lindex $rest $best] inst here_x here_y
+      lappend order $inst
+      set rest [lreplace $rest $best $best]
+    }
+  }
+  return $order
+}
+
+# Chains of one domain stitched again along the clock tree, each with its
+# own ports and length. Each keeps its first and last flops, which
+# timing-driven placement drew to the scan ports where their budgets are
+# tight, and the flops between are shared out in runs of the tree order,
+# each run turned to meet its ends. The old scan inputs' nets and buffers
+# go once nothing reads them.
+proc order_domain {domains clock chains height} {
+  set block [ord::get_db_block]
+
+  # Ends
+  set ends {}
+  foreach chain $chains {
+    dict set ends $chain [list [chain_first $chain] [chain_last $chain]]
+  }
+  set kept [concat {*}[dict values $ends]]
+  set flops [lmap flop [dict get $domains $clock] {
+    if {[lindex $flop 0] in $kept} continue
+    set flop
+  }]
+
+  # Old links
+  set loose {}
+  foreach flop [concat [lmap flop $flops { lindex $flop 0 }] [lmap {chain pair} $ends { lindex $pair 1 }]] {
+    set input [$flop findITerm SI]
+    lappend loose [[$input getNet] getName]
+    $input disconnect
+  }
+
+  # New links
+  set order [leaf_order $flops $height]
+  set total [expr {[llength $order] + [llength $kept]}]
+  set count [llength $chains]
+  set index 0
+  set taken 0
+  set steps {}
+  set length 0
+  foreach chain $chains {
+    lassign [dict get $ends $chain] first last
+    set size [expr {($index + 1) * $total / $count - $index * $total / $count - 2}]
+    set run [lrange $order $taken [expr {$taken + $size - 1}]]
+    incr taken $size
+    if {[distance $first [lindex $run end]] + [distance [lindex $run 0] $last] <
+        [distance $first [lindex $run 0]] + [distance [lindex $run end] $last]} {
+      set run [lreverse $run]
+    }
+    set run [keep_end_settled [concat [list $first] $run [list $last]]]
+
+    set launch {}
+    foreach flop $run {
+      if {$launch ne ""} {
+        [$flop findITerm SI] connect [[$launch findITerm QN] getNet]
+        set length [expr {$length + [distance $launch $flop]}]
+        if {[[$launch findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+          lappend steps [list $chain $launch $flop]
+        }
+      }
+      set launch $flop
+    }
+    puts "scan: chain $chain of [llength $run] flops, [$first getName] to [[lindex $run end] getName]"
+    incr index
+  }
+
+  foreach name [lsort -unique $loose] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { drop_unloaded $net }
+  }
+  puts [format "scan: %s, %d flops, %d steps between clock nets, %.0f um from flop to flop" \
+    $clock $total [llength $steps] [ord::dbu_to_microns $length]]
+  return $steps
+}
+
+proc distance {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# ======================================================================
+# Lock-up latches
+# ======================================================================
+
+# A step whose capturing clock, late at FF, comes more than the bound
+# after the launching clock, early at FF, less the reconvergence credit,
+# gets a latch that is open while its clock is low. It is clocked by the
+# launching flop's net and placed beside it, so the bit reaches the next
+# SI half a cycle after the launch.
+proc insert_lockups {steps bound} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+
+  # Hold paths of the steps at FF
+  set pins [lmap step $steps { sta::db_to_sta_pin [[lindex $step 2] findITerm SI] }]
+  if {![llength $pins]} { return 0 }
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -to $pins \
+                 -group_path_count [llength $pins] -endpoint_path_count 1] {
+    dict set ends [get_full_name [$end pin]] $end
+  }
+  if {[dict size $ends] != [llength $pins]} {
+    error "scan: [dict size $ends] hold paths found for [llength $pins] steps between clock nets"
+  }
+
+  # Lateness of each capturing clock, all read before the first latch
+  set late {}
+  foreach step $steps pin $pins {
+    set end [dict get $ends [get_full_name $pin]]
+    set launched [get_property [sta::db_to_sta_pin [[lindex $step 1] findITerm CLK]] arrival_min_rise]
+    lappend late [expr {([$end target_clk_delay] + [$end check_crpr]) * 1e12 - $launched}]
+  }
+
+  # Latches in chain order
+  set numbers {}
+  set latches 0
+  foreach step $steps lateness $late {
+    if {$lateness <= $bound} continue
+    lassign $step chain launch capture
+    dict incr numbers $chain
+    set name "lockup_${chain}_[expr {[dict get $numbers $chain] - 1}]"
+    set latch [odb::dbInst_create $block $master $name]
+    set input [$capture findITerm SI]
+    set launched_net [$input getNet]
+    $input disconnect
+    set output [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm D] connect $launched_net
+    [$latch findITerm Q] connect $output
+    $input connect $output
+    lassign [$launch getLocation] x y
+    $latch setOrient [$launch getOrient]
+    $latch setLocation [expr {$x + [[$launch getMaster] getWidth]}] $y
+    $latch setPlacementStatus PLACED
+    $latch setDoNotTouch 1
+    incr latches
+  }
+  global_connect
+  puts [format "scan: %d lock-up latches on %d steps between clock nets, bound %.1f ps, latest capture %.1f ps late" \
+    $latches [llength $steps] $bound [tcl::mathfunc::max {*}$late]]
+  return $latches
 }

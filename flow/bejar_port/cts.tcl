@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/bejar_port/setup.tcl
+source flow/scan.tcl
 restore 4_place
 source flow/corners.tcl
 
@@ -41,15 +42,36 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
+# ======================================================================
+# Scan chains along the tree
+# ======================================================================
+
+# Each clock net's flops follow one another, and the nets are taken in
+# bands 10 um high, about two leaf clusters, so that a chain crosses
+# between branches of the tree once a leaf.
+set domains [scan_domains {pclk core_clk}]
+set steps [concat [order_domain $domains pclk {0 1} 10.0] [order_domain $domains core_clk {2 3} 10.0]]
+estimate_parasitics -placement
+
+# Hold with 12 ps in hand. The flow's extraction read the scan chain heads
+# 6 ps better at FF than sign-off's, and the top's flat timing needs some.
+set hold_margin 12.0
+
+# A step needs delay cells once its capturing clock comes later than the
+# launching one by more than an SDFHx1's clock-to-QN at FF (33 ps at the
+# least, early) less the SI hold time (8.6 ps at the most), the 8 ps hold
+# uncertainty and the margin. Such steps get a lock-up latch instead.
+set lockup_bound [expr {33.0 - 8.6 - 8.0 - $hold_margin}]
+insert_lockups $steps $lockup_bound
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup
 
 # The kit's delay cells, barred with the fractional drives in common.tcl,
 # give hold delay in a fraction of the buffers' area.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Hold with 12 ps in hand. The flow's extraction read the scan chain heads
-# 6 ps better at FF than sign-off's, and the top's flat timing needs some.
-set hold_margin 12.0
 set area_before [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before}]
