@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PORT_BUILD := build/flow/bejar_port
 TOP_BUILD  := build/flow/bejar_p2p
 
-.PHONY: synth-port place-port picture-port abstract-port cts-port route-port gds-port synth-top ci-flow
+.PHONY: synth-port place-port picture-port abstract-port cts-port route-port gds-port synth-top check-port ci-flow
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -86,7 +86,7 @@ picture-port: runs/bejar_port_place.png
 $(PORT_BUILD)/cts.stamp: $(PORT_BUILD)/4_place.odb $(PORT_SCRIPTS) flow/corners.tcl flow/scan.tcl flow/bejar_port/cts.tcl FORCE
 	$(stamp)
 
-$(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/cts.stamp
+$(PORT_BUILD)/5_cts.odb $(PORT_BUILD)/5_cts.def &: $(PORT_BUILD)/cts.stamp
 	$(call layout,flow/bejar_port/cts.tcl,$(@D)/5_cts.log)
 
 cts-port: $(PORT_BUILD)/5_cts.odb
@@ -107,6 +107,18 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/gds.stamp
 	python3 flow/merge_gds.py $(@D)/final.def $@ > $(@D)/final_gds.log 2>&1 || { tail -5 $(@D)/final_gds.log; false; }
 
 gds-port: $(PORT_BUILD)/final.gds
+
+# ======================================================================
+# Floorplan and chain check
+# ======================================================================
+
+# The placed partition by default. CHECK_STAGE=5_cts checks the chains as
+# the clock tree stage ordered them, with their lock-up latches.
+CHECK_STAGE ?= 4_place
+
+check-port: $(PORT_BUILD)/$(CHECK_STAGE).def
+	DEF=$< LEVEL=bejar_port \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 # ======================================================================
 # Partition views for the top

@@ -266,9 +266,12 @@ if {![regexp {set_routing_layers\s+-signal\s+\S+-(\S+)} $script -> highest] || $
 proc is_block {inst} { [$inst getMaster] isBlock }
 
 # Walk back from a net through buffers and inverters (the cells whose
-# only pins are A and Y) to the input port, the scan flop or the block's
-# scan output that drives it
+# only pins are A and Y) and lock-up latches to the input port, the scan
+# flop or the block's scan output that drives it. Each latch passed is
+# kept with the flop behind it.
+set lockups {}
 proc source_of {net} {
+  set passed {}
   while {$net ne "NULL"} {
     foreach port [$net getBTerms] {
       if {[$port getIoType] eq "INPUT"} { return [$port getName] }
@@ -276,7 +279,15 @@ proc source_of {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} { return $inst }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      foreach latch $passed { lappend ::lockups [list $latch $inst] }
+      return $inst
+    }
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend passed $inst
+      set net [[$inst findITerm D] getNet]
+      continue
+    }
     if {[is_block $inst] && [regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> chain]} {
       return "[$inst getName] $chain"
     }
@@ -335,6 +346,25 @@ foreach port [$block getBTerms] {
     incr chains
   }
 }
+# A lock-up latch takes the clock net of the flop that launches into it
+set latched {}
+foreach pair $lockups {
+  lassign $pair latch flop
+  if {[dict exists $on_chain $flop]} { dict incr latched [dict get $on_chain $flop] }
+  if {[[$latch findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+    fault "lock-up latch [$latch getName] is not clocked with [$flop getName]"
+  }
+}
+set latches [llength [lmap inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set inst
+}]]
+set between [llength [lsort -unique [lmap pair $lockups { lindex $pair 0 }]]]
+if {$latches != $between} { fault "$latches latches, $between of them between scan flops" }
+foreach chain [lsort -integer [dict keys $latched]] {
+  puts "chain $chain: [dict get $latched $chain] lock-up latches"
+}
+
 set loose [expr {[llength $links] - [dict size $on_chain]}]
 if {$loose} { fault "$loose scan flops or block chains on no chain" }
 if {$chains != [dict get $target chains]} {

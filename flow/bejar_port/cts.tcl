@@ -107,4 +107,5 @@ report_design_area
 puts [format "cts: hold repair added %.1f um2, %.2f%% of %.1f um2 of cells" \
   $hold_area [expr {100.0 * $hold_area / [cell_area]}] [cell_area]]
 
-write_db $build/5_cts.odb
+write_db  $build/5_cts.odb
+write_def $build/5_cts.def
