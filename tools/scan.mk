@@ -9,7 +9,8 @@ endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-# The placed netlists in CI, the routed ones at sign-off
+# The placed netlists in CI, the routed ones at sign-off. The chains are
+# ordered again with the clock trees, so the stages from 5_cts on differ.
 SCAN_STAGE ?= 4_place
 SCAN_BUILD := build/scansim/$(SCAN_STAGE)
 
@@ -32,8 +33,8 @@ $(SCAN_BUILD)/%/netlist.v: build/flow/%/$(SCAN_STAGE).odb tools/equiv_netlist.tc
 SCAN_SHIFT := tools/scan_shift.sh tb/scan_shift_tb.sv
 
 scan-port: $(SCAN_BUILD)/bejar_port/netlist.v $(SCAN_SHIFT)
-	tools/scan_shift.sh bejar_port $(SCAN_BUILD)/bejar_port/shift $<
+	SCAN_STAGE=$(SCAN_STAGE) tools/scan_shift.sh bejar_port $(SCAN_BUILD)/bejar_port/shift $<
 
 # Each partition instance runs on the partition's own placed netlist
 scan-top: $(SCAN_BUILD)/bejar_p2p/netlist.v $(SCAN_BUILD)/bejar_port/netlist.v $(SCAN_SHIFT)
-	tools/scan_shift.sh bejar_p2p $(SCAN_BUILD)/bejar_p2p/shift $(wordlist 1,2,$^)
+	SCAN_STAGE=$(SCAN_STAGE) tools/scan_shift.sh bejar_p2p $(SCAN_BUILD)/bejar_p2p/shift $(wordlist 1,2,$^)

@@ -14,8 +14,16 @@ partition=${4:-}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
-# Chain lengths from the scan stages
+# Chain lengths from the stage that set the chains of SCAN_STAGE: the scan
+# stage stitches them and the clock tree stage orders them again
+stage=${SCAN_STAGE:-4_place}
+case $stage in
+  3_scan | 4_place) chain_log=3_scan.log ;;
+  *)                chain_log=5_cts.log ;;
+esac
+
 lengths() {
+  [[ -f $1 ]] || { echo "scan_shift: no chain log $1" >&2; exit 1; }
   sed -n 's/^scan: chain \([0-9]*\) of \([0-9]*\) flops.*/\1 \2/p' "$1"
 }
 
@@ -23,7 +31,7 @@ declare -A length
 case $level in
   bejar_port)
     chains=4
-    while read -r chain flops; do length[$chain]=$flops; done < <(lengths build/flow/bejar_port/3_scan.log)
+    while read -r chain flops; do length[$chain]=$flops; done < <(lengths build/flow/bejar_port/$chain_log)
     netlists=("$netlist")
     defines=()
     ;;
@@ -32,8 +40,8 @@ case $level in
     [[ -n $partition ]] || { echo "scan_shift: the top needs the partition's netlist" >&2; exit 1; }
     while read -r chain flops; do
       for port in 0 1 2 3; do length[$((4 * port + chain))]=$flops; done
-    done < <(lengths build/flow/bejar_port/3_scan.log)
-    while read -r chain flops; do length[$chain]=$flops; done < <(lengths build/flow/bejar_p2p/3_scan.log)
+    done < <(lengths build/flow/bejar_port/$chain_log)
+    while read -r chain flops; do length[$chain]=$flops; done < <(lengths build/flow/bejar_p2p/$chain_log)
     netlists=("$netlist" "$partition")
     defines=(-DTOP_LEVEL)
     ;;
@@ -45,7 +53,7 @@ esac
 
 plusargs=()
 for ((chain = 0; chain < chains; chain++)); do
-  [[ -n ${length[$chain]:-} ]] || { echo "scan_shift: no length of chain $chain in the scan logs" >&2; exit 1; }
+  [[ -n ${length[$chain]:-} ]] || { echo "scan_shift: no length of chain $chain in the $chain_log logs" >&2; exit 1; }
   plusargs+=("+length$chain=${length[$chain]}")
 done
 
