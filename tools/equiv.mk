@@ -9,9 +9,12 @@ endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-EQUIV_PLACED := build/flow/bejar_port
-EQUIV_PORT   := build/equiv/bejar_port
-EQUIV_INPUTS := $(EQUIV_PORT)/inputs
+# The placed partition in CI. EQUIV_PORT_STAGE=5_cts or 6_final proves a
+# later stage's netlist, in a folder of its own.
+EQUIV_PORT_STAGE ?= 4_place
+EQUIV_PLACED     := build/flow/bejar_port
+EQUIV_PORT       := build/equiv/bejar_port/$(EQUIV_PORT_STAGE)
+EQUIV_INPUTS     := $(EQUIV_PORT)/inputs
 
 .PHONY: equiv-port
 
@@ -42,7 +45,7 @@ $(EQUIV_INPUTS)/reference.v $(EQUIV_INPUTS)/reference.v.boxes &: rtl/bejar_pkg.s
 # Netlist
 # ======================================================================
 
-$(EQUIV_PORT)/bejar_port.v $(EQUIV_INPUTS)/netlist.v &: $(EQUIV_PLACED)/4_place.odb tools/equiv_netlist.tcl
+$(EQUIV_PORT)/bejar_port.v $(EQUIV_INPUTS)/netlist.v &: $(EQUIV_PLACED)/$(EQUIV_PORT_STAGE).odb tools/equiv_netlist.tcl
 	@mkdir -p $(EQUIV_INPUTS)
 	DATABASE=$< NETLIST=$(EQUIV_PORT)/bejar_port.v CHECKED_NETLIST=$(EQUIV_INPUTS)/netlist.v \
 	  $(call layout,tools/equiv_netlist.tcl,$(EQUIV_PORT)/netlist.log)
@@ -52,7 +55,7 @@ $(EQUIV_PORT)/bejar_port.v $(EQUIV_INPUTS)/netlist.v &: $(EQUIV_PLACED)/4_place.
 # ======================================================================
 
 # eqcheck refuses any path through a symbolic link, and build is one.
-$(EQUIV_PORT)/job.yaml: tools/equiv_port.yaml tools/equiv.mk | $(EQUIV_PLACED)/4_place.odb
+$(EQUIV_PORT)/job.yaml: tools/equiv_port.yaml tools/equiv.mk | $(EQUIV_PLACED)/$(EQUIV_PORT_STAGE).odb
 	@mkdir -p $(@D)
 	liberty=$$(realpath -e $(EQUIV_LIBERTY) | sed "s/.*/'&'/" | paste -sd, -) && \
 	hints=$$(realpath -e $(EQUIV_PLACED)/stages) && \
@@ -82,8 +85,10 @@ equiv-port: $(EQUIV_PORT)/job.yaml $(EQUIV_INPUTS)/reference.v $(EQUIV_INPUTS)/n
 # Routed top
 # ======================================================================
 
+# The routed top at sign-off, or the stage that EQUIV_TOP_STAGE names
+EQUIV_TOP_STAGE  ?= 6_final
 EQUIV_ROUTED     := build/flow/bejar_p2p
-EQUIV_TOP        := build/equiv/bejar_p2p
+EQUIV_TOP        := build/equiv/bejar_p2p/$(EQUIV_TOP_STAGE)
 EQUIV_TOP_INPUTS := $(EQUIV_TOP)/inputs
 
 .PHONY: equiv-top
@@ -102,7 +107,7 @@ $(EQUIV_TOP_INPUTS)/reference.v $(EQUIV_TOP_INPUTS)/reference.v.boxes &: rtl/bej
 	  > $(EQUIV_TOP)/reference.log 2>&1 || { tail -20 $(EQUIV_TOP)/reference.log; false; }
 	@grep -Ev '^(wire|memory|module|file|box) ' $(@D)/reference.findings || true
 
-$(EQUIV_TOP)/bejar_p2p.v $(EQUIV_TOP_INPUTS)/netlist.v &: $(EQUIV_ROUTED)/6_final.odb tools/equiv_netlist.tcl
+$(EQUIV_TOP)/bejar_p2p.v $(EQUIV_TOP_INPUTS)/netlist.v &: $(EQUIV_ROUTED)/$(EQUIV_TOP_STAGE).odb tools/equiv_netlist.tcl
 	@mkdir -p $(EQUIV_TOP_INPUTS)
 	DATABASE=$< NETLIST=$(EQUIV_TOP)/bejar_p2p.v CHECKED_NETLIST=$(EQUIV_TOP_INPUTS)/netlist.v \
 	  $(call layout,tools/equiv_netlist.tcl,$(EQUIV_TOP)/netlist.log)
@@ -112,7 +117,7 @@ $(EQUIV_TOP)/bejar_p2p.v $(EQUIV_TOP_INPUTS)/netlist.v &: $(EQUIV_ROUTED)/6_fina
 EQUIV_TOP_BUDGET := 900
 EQUIV_TOP_MEMORY := 11
 
-$(EQUIV_TOP)/job.yaml: tools/equiv_top.yaml tools/equiv.mk | $(EQUIV_ROUTED)/6_final.odb
+$(EQUIV_TOP)/job.yaml: tools/equiv_top.yaml tools/equiv.mk | $(EQUIV_ROUTED)/$(EQUIV_TOP_STAGE).odb
 	@mkdir -p $(@D)
 	liberty=$$(realpath -e $(EQUIV_LIBERTY) $(EQUIV_MACROS) | sed "s/.*/'&'/" | paste -sd, -) && \
 	hints=$$(realpath -e $(EQUIV_ROUTED)/stages) && \
