@@ -39,8 +39,9 @@ floorplan-top: $(TOP_BUILD)/2_pdn.odb
 
 place-top: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.png
 
-# Partition pins on tracks, chains through the partitions, layers
-check-top: $(TOP_BUILD)/4_place.def $(PORT_BUILD)/bejar_port.lef
+# Partition pins on tracks, chains through the partitions, layers, at
+# CHECK_STAGE as for the partition
+check-top: $(TOP_BUILD)/$(CHECK_STAGE).def $(PORT_BUILD)/bejar_port.lef
 	DEF=$< LEVEL=bejar_p2p \
 	  openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
@@ -74,10 +75,10 @@ picture-top: runs/bejar_p2p_place.png runs/bejar_p2p_straps.png
 PORT_FAST := $(PORT_BUILD)/bejar_port_fast.lib
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/4_place.odb $(PORT_FAST) $(TOP_SCRIPTS) flow/corners.tcl \
-                        flow/clock_arrivals.tcl flow/bejar_p2p/cts.tcl FORCE
+                        flow/clock_arrivals.tcl flow/scan.tcl flow/bejar_p2p/cts.tcl FORCE
 	$(stamp)
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.stamp
+$(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/cts.stamp
 	$(call layout,flow/bejar_p2p/cts.tcl,$(@D)/5_cts.log)
 
 cts-top: $(TOP_BUILD)/5_cts.odb

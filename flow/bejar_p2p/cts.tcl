@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/bejar_p2p/setup.tcl
+source flow/scan.tcl
 restore 4_place
 set fast_views       [list $port_views/bejar_port_fast.lib]
 set shared_libraries {fakeregfile_64x64 fakeregfile_128x64}
@@ -76,6 +77,24 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_clock_arrivals {core_clk pclk0 pclk1 pclk2 pclk3 reg_clk}
 
+# ======================================================================
+# Scan chains along the tree
+# ======================================================================
+
+# As in the partition, in bands of 20 um, the leaf clusters' diameter.
+# The partitions' chains pass through and keep their order.
+set domains [scan_domains {core_clk reg_clk}]
+set steps [concat [order_domain $domains core_clk {16 17 18 19 20 21 22 23 24 25 26} 20.0] \
+                  [order_domain $domains reg_clk {27} 20.0]]
+estimate_parasitics -placement
+
+# Lock-up latches by the partition's rule, with the top's margin
+set hold_margin   10.0
+set lockup_bound  [expr {33.0 - 8.6 - 8.0 - $hold_margin}]
+insert_lockups $steps $lockup_bound
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup
 
 # The hold channel under leg A's partitions opens for the delay cells
@@ -84,11 +103,10 @@ foreach blockage [$block getBlockages] {
   if {[[$blockage getBBox] yMax] <= $port_bottom} { odb::dbBlockage_destroy $blockage }
 }
 
-# Delay cells for hold, as in the partition. Scan shift takes most of
-# them and the root ports' inputs a quarter (run T18), since the
-# partitions' registers see pclk about 200 ps after the top's port.
+# Delay cells for hold, as in the partition. With the chains along the
+# tree, the root ports' inputs take most of them, since the partitions'
+# registers see pclk about 200 ps after the top's port.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 10.0
 set area_before [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before}]
@@ -141,4 +159,5 @@ report_design_area
 puts [format "cts: hold repair added %.1f um2, %.2f%% of %.1f um2 of cells" \
   $hold_area [expr {100.0 * $hold_area / [cell_area]}] [cell_area]]
 
-write_db $build/5_cts.odb
+write_db  $build/5_cts.odb
+write_def $build/5_cts.def
