@@ -107,6 +107,14 @@ stage  = "layout"
 reason = "flops become scan flops and chains are stitched after the floorplan"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "lock-up latches of the top's scan chains, open while the clock is low, on the steps where the capturing clock comes late; in functional mode they feed only scan inputs"
+
+# ----------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------
 [[crossing]]

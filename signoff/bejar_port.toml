@@ -127,6 +127,11 @@ names  = ["ingress_beat[264]", "ingress_beat[265]", "ingress_beat[266]", "ingres
 reason = "reserved sideband bits of the ingress beat, driven 0 by the interface's definition"
 
 [[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "lock-up latches of the scan chains, open while the clock is low, on the steps where the capturing clock comes late; in functional mode they feed only scan inputs"
+
+[[allow]]
 what   = "unread_input"
 names  = ["egress_beat[261]", "egress_beat[262]", "egress_beat[263]", "egress_beat[264]", "egress_beat[265]", "egress_beat[266]", "egress_beat[267]", "egress_beat[268]", "egress_beat[269]", "egress_beat[270]", "egress_beat[271]", "egress_beat[272]", "egress_beat[273]", "egress_beat[274]", "egress_beat[275]", "egress_beat[276]", "egress_beat[277]", "egress_beat[278]", "egress_beat[279]", "egress_beat[280]", "egress_beat[281]", "egress_beat[282]", "egress_beat[283]", "egress_beat[284]", "egress_beat[285]", "egress_beat[286]", "egress_beat[287]"]
 reason = "the egress beat's source port, lookup and reserved bits carry nothing that the transmit side needs"
