@@ -933,10 +933,9 @@ tree behind it, and the ranges are then measured again on that layout.
 ~~~~~~~~~
 
 Flip-flops become mux-D scan flip-flops (ASAP7 SDFH). Chains are per clock
-domain and per level, so no lockup latch is needed. Chains are ordered by
-placement, keep offset registers together and never end on a synchronizer's
-first stage. Clock gates (ICG with its test enable tied to scan_en) gate every
-multi-bit register with one enable. The chains are allocated as follows.
+domain and per level, and never end on a synchronizer's first stage. Clock
+gates (ICG with its test enable tied to scan_en) gate every multi-bit register
+with one enable. The chains are allocated as follows.
 
 =====================  ===========  ==========================================
 Chains (top scan_in)   Clock        Logic
@@ -954,6 +953,37 @@ from each scan_out back to its scan_in, and they equal those of T16 and P13.
 Each partition has four chains, two on pclk and two on core_clk, which hold all
 of its flip-flops (section 2.2). The top wires the partitions' chains straight
 through to its own scan ports.
+
+The chains are first stitched in the order of a trial placement. Once the
+clock trees are built, each level's own chains are ordered again along its
+trees. A chain keeps its first and last flip-flops, which placement draws to
+the scan ports, and the flip-flops in between follow one another by the clock
+net at their clock pin. The clock nets are taken in a serpentine of their
+drivers' places, in bands 10 um high in the partition and 20 um high at the
+top. Within one net each flip-flop is followed by the nearest one left. Chain
+lengths are kept.
+
+A chain step from one clock net to another gets a lock-up latch when the
+capturing clock arrives late. The lateness is the capturing clock's late
+arrival at FF less the launching clock's early arrival, with the
+reconvergence credit of the shared tree. A latch goes in where the lateness
+exceeds the bound below, which is the FF clock-to-QN of an SDFHx1 (33 ps at
+the least, with the early derate) less its SI hold time (8.6 ps at the most),
+the hold uncertainty (8 ps) and the level's hold repair margin. Within the
+bound the step needs no delay cells.
+
+=========  ============  ===========  ===============================  ========
+Level      Hold margin   Bound        Steps between clock nets         Latches
+=========  ============  ===========  ===============================  ========
+Partition  12 ps         4.4 ps       215                              192
+Top        10 ps         6.4 ps       1,189                            915
+=========  ============  ===========  ===============================  ========
+
+The latch is a DLLx1, open while its clock is low. It is clocked by the
+launching flip-flop's clock net, takes that flip-flop's QN and drives the next
+SI, and stands beside the launching flip-flop. It passes the bit on half a
+cycle after the launch, within the same shift cycle, so a chain's length is its
+count of flip-flops. Latches are named lockup_k_n, for chain k.
 
 14 Timing budgets
 -----------------
@@ -1298,3 +1328,6 @@ Four-state reset           With every input at a known idle value and every    R
 
 The chains invert at each stage because the kit's scan flip-flop has only an
 inverting output, so a chain of odd length returns the inverse of its input.
+The lock-up latches neither invert nor add a stage (section 13.2). From the
+clock tree stage on, the chain lengths are read from that stage's log, where
+the chains are ordered again.
