@@ -349,7 +349,8 @@ proc distance {from to} {
 # after the launching clock, early at FF, less the reconvergence credit,
 # gets a latch that is open while its clock is low. It is clocked by the
 # launching flop's net and placed beside it, so the bit reaches the next
-# SI half a cycle after the launch.
+# SI half a cycle after the launch. Repair may resize or remove a cell
+# put in by hand, so each latch is marked untouchable.
 proc insert_lockups {steps bound} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
