@@ -11,7 +11,7 @@ TARGETS_BUILD := $(BUILD)/targets
 STA           := sta -no_splash -threads 1 -exit
 LAYOUT_DB     := openroad -no_splash -threads 1 -exit
 
-.PHONY: targets flat-timing clock-trees offset-check offset-rows ir-spec-power slvt-share hold-buffers hold-buffers-stage utilization
+.PHONY: targets flat-timing clock-trees offset-check offset-rows ir-spec-power slvt-share hold-buffers hold-buffers-stage scan-steps utilization
 
 targets: flat-timing clock-trees offset-check ir-spec-power slvt-share hold-buffers utilization
 
@@ -96,3 +96,11 @@ utilization:
 offset-rows:
 	@test -n "$(RUN)" || { echo "offset-rows: give RUN, the run whose extraction the reports read"; exit 1; }
 	python3 scripts/offset_rows.py $(OFFSET_TABLE) $(TARGETS_BUILD) $(RUN)
+
+# Scan chain steps by clock-tree class, with their hold cells, on a
+# layout stage of each level (STEP_STAGE: 5_cts or 6_final)
+STEP_STAGE ?= 6_final
+
+scan-steps:
+	$(call own_target,scan_steps_port_$(STEP_STAGE).log,DATABASE=$(PORT_BUILD)/$(STEP_STAGE).odb REPORT=$(TARGETS_BUILD)/scan_steps_port_$(STEP_STAGE).rpt,$(PNR) -exit scripts/scan_hold_steps.tcl)
+	$(call own_target,scan_steps_top_$(STEP_STAGE).log,DATABASE=$(TOP_BUILD)/$(STEP_STAGE).odb REPORT=$(TARGETS_BUILD)/scan_steps_top_$(STEP_STAGE).rpt,$(PNR) -exit scripts/scan_hold_steps.tcl)

@@ -55,14 +55,19 @@ if {[catch {
   # Repair put clock inverters (CKINVDC) on some of the top's chain wires.
   # The walk passes them; the tally's reference below keeps its own
   # pattern, which stops there.
+  # A lock-up latch passes the chain on from its D pin.
   set pass_pattern {^(BUF|HB|INV|CKINV)}
+  proc lockup {inst} {
+    expr {[string match lockup_* [$inst getName]] && [string match DLL* [[$inst getMaster] getName]]}
+  }
   proc passes {inst} {
-    regexp $::pass_pattern [[$inst getMaster] getName]
+    expr {[regexp $::pass_pattern [[$inst getMaster] getName]] || [lockup $inst]}
   }
 
   proc input_net {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
+      if {[lockup $inst] && [[$iterm getMTerm] getName] ne "D"} continue
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
     }
     if {[llength $nets] != 1} { error "[$inst getName] has [llength $nets] connected inputs, not one" }
@@ -236,6 +241,7 @@ if {[catch {
   foreach class $classes { dict set tally $class {0 0 0 0.0} }
   set chain_cells {}
   set rows        {}
+  set latches     {}
   foreach step $steps {
     lassign $step chain index from to cells
     set distance -
@@ -264,6 +270,10 @@ if {[catch {
         set class    [lindex {one_leaf one_branch} $distance]
         if {$class eq ""} { set class other_branch }
       }
+    }
+
+    foreach cell $cells {
+      if {[lockup [$block findInst $cell]]} { dict incr latches $class }
     }
 
     set held {}
@@ -384,6 +394,11 @@ if {[catch {
     puts [format "%-28s %7d %10d %10d %10.1f" "  $distance levels" {*}[dict get $histogram $distance]]
   }
 
+  foreach class $classes {
+    if {[dict exists $latches $class]} {
+      puts [format "%-28s %7d" "lock-up latches, [dict get $titles $class]" [dict get $latches $class]]
+    }
+  }
   puts [format "%-28s %7d" scan_hold_cells $scan_chain]
   puts [format "%-28s %7d, %d of them off the chain walk" reference_scan_shift $scan_reference $only_reference]
   dict for {class count} $only_chain {
