@@ -375,12 +375,19 @@ proc insert_lockups {steps bound} {
     lappend late [expr {([$end target_clk_delay] + [$end check_crpr]) * 1e12 - $launched}]
   }
 
-  # Latches in chain order
+  # Latches in chain order. A synchronizer's first stage must feed only
+  # flops of its own clock, so a step that it launches gets no latch and
+  # is left to hold repair.
   set numbers {}
   set latches 0
+  set settled 0
   foreach step $steps lateness $late {
     if {$lateness <= $bound} continue
     lassign $step chain launch capture
+    if {[string match *.first_stage* [$launch getName]]} {
+      incr settled
+      continue
+    }
     dict incr numbers $chain
     set name "lockup_${chain}_[expr {[dict get $numbers $chain] - 1}]"
     set latch [odb::dbInst_create $block $master $name]
@@ -400,7 +407,7 @@ proc insert_lockups {steps bound} {
     incr latches
   }
   global_connect
-  puts [format "scan: %d lock-up latches on %d steps between clock nets, bound %.1f ps, latest capture %.1f ps late" \
-    $latches [llength $steps] $bound [tcl::mathfunc::max {*}$late]]
+  puts [format "scan: %d lock-up latches on %d steps between clock nets, bound %.1f ps, latest capture %.1f ps late, %d steps from a synchronizer's first stage left to hold repair" \
+    $latches [llength $steps] $bound [tcl::mathfunc::max {*}$late] $settled]
   return $latches
 }
