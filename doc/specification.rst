@@ -972,12 +972,22 @@ the least, with the early derate) less its SI hold time (8.6 ps at the most),
 the hold uncertainty (8 ps) and the level's hold repair margin. Within the
 bound the step needs no delay cells.
 
+The bound and the latch count of each level on layouts P19 and T29 are
+these.
+
 =========  ============  ===========  ===============================  ========
 Level      Hold margin   Bound        Steps between clock nets         Latches
 =========  ============  ===========  ===============================  ========
-Partition  12 ps         4.4 ps       215                              192
-Top        10 ps         6.4 ps       1,189                            915
+Partition  12 ps         4.4 ps       215                              191
+Top        10 ps         6.4 ps       1,201                            946
 =========  ============  ===========  ===============================  ========
+
+A step launched by a synchronizer's first stage gets no latch, since that
+stage must feed only flip-flops of its own clock, and is left to hold repair
+(one step in the partition, two at the top).
+
+Scan shift may take at most half of release 1.0's hold cells at each level,
+by the hold-buffer tally: 1,561 in the partition and 5,197 at the top.
 
 The latch is a DLLx1, open while its clock is low. It is clocked by the
 launching flip-flop's clock net, takes that flip-flop's QN and drives the next

@@ -54,6 +54,12 @@ T27    bejar_p2p    f24d8a9     sign-off        +15.3 ps    0           +13.2 ps
 O1     both         e0c638f     extraction      n/m         n/m         n/m       0      n/m          layouts T26, P14 rebuilt, offset rows
 P17    bejar_port   895cb65     release         +13.4 ps    0           +10.0 ps  0      0            layout P14, PASS, in run W2
 T28    bejar_p2p    895cb65     release         +15.3 ps    0           +13.2 ps  0      0            layout T26, PASS, in run W2
+S1     both         e0c638f     step classes    n/m         n/m         n/m       n/m    n/m          layouts P14, T26, chain steps by tree
+P18    bejar_port   7b781cc\*   sign-off, part  +16.6 ps    0           +12.2 ps  0      0            ordered chains, crossings FAIL
+X9     bejar_p2p    0185b42\*   routed, repair  met (flow)  0           met       n/r    0            root-port bound at the tree's slew
+X10    bejar_p2p    56560e1\*   global route    -252.3 ps   -1222 ps    n/m       n/r    n/m          X9 with ordered chains, stopped
+P19    bejar_port   719a89e     sign-off, part  +18.4 ps    0           +11.9 ps  0      0            ordered chains, 191 latches, 1.03%
+T29    bejar_p2p    719a89e     routed, repair  met (flow)  0           met       n/r    0            15,383 um2, 946 latches, 4.91%
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -118,6 +124,17 @@ s in all (``runs/w2_release_signoff.rst``). ci8 is ``.ci/run`` in a clean
 clone of 895cb65 with an empty HOME, at the lowest priority beside run W2:
 CI PASS in 21 min 7 s.
 
+S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
+classes the release layouts' chain steps by where their clock pins meet in
+the tree. P18, P19 and T29 are the levels with their chains ordered again
+along the clock trees, P18 and P19 the sign-off command's logic, layout and
+timing groups on the partition, before and after a synchronizer's first
+stage was kept from lock-up latches; T29 was judged by the sign-off
+command's structure and crossings checks and the project's own checks. X9
+counted the root-port bound at the slew of the top's tree, and X10 joined it
+with the ordered chains. Commits marked with an asterisk are not on main;
+their changes are described in the record.
+
 X6 to X8 are trials of this closure, with scripts not committed: X6a to X6d
 route-stage variants on T20's tree (a higher M6 adjustment, a 30 um leaf
 bound, the old tree, less M6 over the register files), X7a to X7e the
@@ -181,6 +198,9 @@ Records:
   analyzer's unconnected via points, the grid trials and the pin-edge
   straps (T19, X7, T21, T24, T25).
 - ``w1_release_signoff.rst``: the whole sign-off of release 1.0, its log excerpts, summary and length (W1, P16, T27).
+- ``s1_scan_hold.rst``: scan-shift hold cells by chain step, the chains
+  ordered along the clock trees with lock-up latches, and the root-port
+  bound at the tree's slew (S1, P18, P19, T29, X9, X10).
 - ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
   IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
   T28).
