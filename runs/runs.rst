@@ -122,7 +122,8 @@ clean clone of commit 895cb65 on O1's build folder: the partition's release
 run P17 beside the top's release run T28, then the own checks, 2 h 42 min 41
 s in all (``runs/w2_release_signoff.rst``). ci8 is ``.ci/run`` in a clean
 clone of 895cb65 with an empty HOME, at the lowest priority beside run W2:
-CI PASS in 21 min 7 s.
+CI PASS in 21 min 7 s. ci9 is the same on commit 9f23c62, with the chains
+ordered along the clock trees, on an idle machine: CI PASS in 11 min 23 s.
 
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in
