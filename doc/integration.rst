@@ -387,14 +387,17 @@ rst_reg_n      reg_clk, and every pclk and      specification, section 8.4
                core_clk as ``cfg_reset_n``
 =============  ===============================  ===============================
 
-The chip must keep each clock running for at least 8 of its cycles while
-its reset is asserted. A raw reset reaches every synchronizer within 1000
-ps of its pin, and its release needs no timing against any clock. Each
-reset may be asserted and released alone. The fabric's core reset is
-released by the register block two reg_clk cycles after it has advanced
+The chip must keep each clock running for at least 8 of its cycles while its
+reset is asserted. In ``func`` only two clocks may stop. reg_clk may stop while
+no register request, broadcast or replay is in progress and no reset is
+asserted. pclkN may stop while rst_pN_n is asserted, after 8 of its cycles, and
+must run again 8 cycles before the release. A raw reset reaches every
+synchronizer within 1000 ps of its pin, and its release needs no timing against
+any clock. Each reset may be asserted and released alone. The fabric's core
+reset is released by the register block two reg_clk cycles after it has advanced
 the tag generation, so reg_clk must run when rst_core_n is released. In
-``scan_mode`` the synchronizers pass the raw resets, so that a tester
-controls them.
+``scan_mode`` the synchronizers pass the raw resets, so that a tester controls
+them.
 
 8 Scan
 ------

@@ -116,7 +116,9 @@ the 3 DW or 4 DW header in bits 127:0, and bits 255:128 are 0. A TLP without
 data is one beat. A TLP with data and Length L DW has ceil(L/8) payload beats,
 with payload DW k in bits 32j+31 to 32j of payload beat i, where i = floor(k/8)
 and j = k mod 8. The largest payload is 256 bytes (8 beats). Payload is never
-interpreted. The same layout holds on ``rx_``, ``host_`` and ``tx_``.
+interpreted. The same layout holds on ``rx_``, ``host_`` and ``tx_``. TLPs on
+``rx_`` carry no digest (TD is 0), so the controller checks and removes any
+ECRC before ``rx_``.
 
 3.2 Header fields
 ~~~~~~~~~~~~~~~~~
@@ -234,12 +236,12 @@ Every other completion goes to the host.
 
 A TLP with data whose Length is over 64 DW, or whose Length field is 0 (1024
 DW), goes to the host. A beat without sop outside a TLP is dropped, and a sop
-inside a TLP counts as payload. The host always receives a TLP as it was
-received on ``rx_``. A hit whose eop does not come on its expected beat (section
-3.1) is ended towards the top with abort. An early eop beat is forwarded with
-abort set on it. A late TLP is cut at its expected last beat, which carries eop
-and abort, and the beats up to its eop are dropped. Poisoned TLPs (EP set) are
-forwarded unchanged.
+inside a TLP counts as payload, so such a beat leaves on ``host_`` with host_sop
+low. Otherwise the host receives a TLP as it was received on ``rx_``. A hit
+whose eop does not come on its expected beat (section 3.1) is ended towards the
+top with abort. An early eop beat is forwarded with abort set on it. A late TLP
+is cut at its expected last beat, which carries eop and abort, and the beats up
+to its eop are dropped. Poisoned TLPs (EP set) are forwarded unchanged.
 
 4.5 Header changes
 ~~~~~~~~~~~~~~~~~~
@@ -254,17 +256,17 @@ When a non-posted request is discarded at a destination in reset (Bejar-P2P
 Specification, section 8.2), its source receives a completion without data with
 the fields below. Fields not listed are 0.
 
-=================  ============================================
+=================  ================================================
 Field              Value
-=================  ============================================
+=================  ================================================
 Fmt, Type          000, 01010 (Cpl)
-TC, RO, NS, IDO    copied from the request
+TC, RO, NS, IDO    copied from the request as it entered the block
 Completer ID       ENGINE_ID of the port in reset
 Status             1 (Unsupported Request)
 Byte Count         4
 Requester ID, Tag  those of the request as it entered the block
 Lower Address      0
-=================  ============================================
+=================  ================================================
 
 5 Port streams and credits
 --------------------------
@@ -291,7 +293,8 @@ usual while rx_np_ok is low.
 host_ready before use. Every cycle in which host_valid is high transfers a beat.
 The partition raises host_valid in cycle t only if host_ready was high in cycle
 t-2, so a host path that lowers host_ready in cycle t must still take beats in
-cycles t+1 and t+2. sop and eop mark the TLPs as on ``rx_``.
+cycles t+1 and t+2. sop and eop mark the TLPs as on ``rx_``. ``host_`` carries a
+port's host-bound TLPs in the order in which ``rx_`` took them.
 
 When the host path lowers host_np_ok, it must still take the non-posted TLPs
 counted in the Bejar-P2P Specification, section 6.4, and host_ready must never
@@ -302,19 +305,21 @@ wait on non-posted space.
 
 ``tx_`` has the ready latency of ``host_`` (section 5.2), with tx_valid and
 tx_ready. tx_abort is high only with tx_eop and tells the controller to nullify
-the TLP. When a core reset cuts a TLP on ``tx_``, the partition ends it with an
-empty beat (data without meaning) that has tx_eop and tx_abort set. A TLP cut by
+the TLP. When a core reset comes while a TLP is in progress on ``tx_``, a TLP
+whose last beat has already left the egress FIFO completes whole, and any other
+is ended with an empty beat (data without meaning) that has tx_eop and tx_abort
+set. A TLP cut by
 rst_pN_n is not ended, and the controller must discard it.
 
 The ``fc_`` inputs carry the link partner's cumulative credit limits, modulo 2^8
 for headers and 2^12 for data. The controller changes a limit only by
 increments. Infinite credits are not supported, and the limits restart with
-rst_pN_n, together with the controller's link. A TLP with Length L DW consumes
-one header credit and ceil(L/4) data credits of its class, and a TLP ended with
-tx_abort consumes none. A header beat leaves on ``tx_`` only when, for each
-credit type, the credits consumed including that TLP's do not pass the limit
-presented in that cycle, compared modulo 2^8 or 2^12 as in the PCI Express Base
-Specification, section 2.6.1.
+rst_pN_n, together with the controller's link. A TLP with data and Length L DW
+consumes one header credit and ceil(L/4) data credits of its class, a TLP
+without data one header credit, and a TLP ended with tx_abort none. A header
+beat leaves on ``tx_`` only when, for each credit type, the credits consumed
+including that TLP's do not pass the limit presented in that cycle, compared
+modulo 2^8 or 2^12 as in the PCI Express Base Specification, section 2.6.1.
 
 6 Registers
 -----------
@@ -356,8 +361,9 @@ p is outstanding, because completions carrying the old ID are no longer looked
 up. The use of CPL_TIMEOUT is given in the Bejar-P2P Specification, section 7.
 STATUS bit 4+p is partition p's egress_port_reset (section 7.2) synchronized to
 reg_clk. STATUS bits 1:0 are the tag generation, which is bits 7:6 of every
-forwarded tag. It advances once for each rst_core_n and is cleared only by
-rst_reg_n.
+forwarded tag. It is 0 after power-up and is cleared only by rst_reg_n. It
+advances once for each rst_core_n, within three reg_clk cycles after rst_core_n
+asserts, so STATUS shows the new value during the reset.
 
 6.2 Undefined accesses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -373,8 +379,9 @@ reg_err set and reg_rdata 0, and they change nothing.
 The host raises reg_req with reg_we, reg_addr and reg_wdata and holds all four
 stable until reg_ack. reg_ack is high for one cycle, and reg_rdata and reg_err
 are valid in that cycle. reg_rdata is 0 whenever reg_ack is low and for every
-write. The inputs are registered, so reg_ack comes two reg_clk cycles after
-reg_req is sampled. A new request is taken only after reg_req has been seen
+write. The inputs are registered, so for a read and for a write that does not
+wait, reg_ack is high in the second cycle after the cycle in which reg_req
+rises. A new request is taken only after reg_req has been seen
 low, so reg_req must be low for at least one cycle between requests.
 
 A read never waits and is answered from the master copy. A write is
@@ -462,16 +469,16 @@ cfg_addr[2:0], which is the register's offset divided by 4 (0 to 6). cfg_addr
 0x1F carries CPL_TIMEOUT to the core_clk receiver, and the partitions
 acknowledge it without a write. cfg_wdata is the whole register value.
 
-``p2p_regs`` sets cfg_addr, cfg_wdata and cfg_last and then toggles cfg_req. A
-receiver takes the word when its synchronized cfg_req differs from its cfg_ack,
-writes its shadow and sets cfg_ack equal to cfg_req. ``p2p_regs`` keeps the word
-stable until the core_clk receiver and every partition whose rst_pN_n,
-synchronized to reg_clk, is released have set cfg_ack equal to cfg_req. Those
-include partitions that wait for a replay, and partitions in reset are skipped.
-While a partition's pclk side is in reset, or its synchronized cfg_reset_n is
-low, its cfg_ack follows cfg_req and nothing is written. A partition in reset
-therefore never holds up the register block, and no toggle level is taken as a
-word when a reset ends.
+``p2p_regs`` loads cfg_addr, cfg_wdata and cfg_last on the reg_clk edge that
+toggles cfg_req. A receiver takes the word when its synchronized cfg_req differs
+from its cfg_ack, writes its shadow and sets cfg_ack equal to cfg_req.
+``p2p_regs`` keeps the word stable until the core_clk receiver and every
+partition whose rst_pN_n, synchronized to reg_clk, is released have set cfg_ack
+equal to cfg_req. Those include partitions that wait for a replay, and
+partitions in reset are skipped. While a partition's pclk side is in reset, or
+its synchronized cfg_reset_n is low, its cfg_ack follows cfg_req and nothing is
+written. A partition in reset therefore never holds up the register block, and
+no toggle level is taken as a word when a reset ends.
 
 cfg_need_replay is high from the partition's pclk reset until the partition has
 taken a complete replay, one whose first word (cfg_addr 0) it has taken, up to
@@ -495,11 +502,11 @@ or reg_req's protocol, or is taken correctly.
 
 After rst_pN_n is asserted, rx_ready, host_valid and tx_valid are low from the
 second pclk edge on, and from the third edge at power-up, where the reset has no
-asserting edge. During a core reset a beat of a TLP already started on
-``rx_`` waits at most one pclk cycle, plus one more in the cycle in which the
-stop begins. With scan_mode high and scan_en low the block works as in
-functional mode, with every reset taken straight from its pin instead of
-through its synchronizer.
+asserting edge. During a core reset, while host_ready is high, a beat of a TLP
+already started on ``rx_`` waits at most one pclk cycle, plus one more in the
+cycle in which the stop begins. With scan_mode high and scan_en low the block
+works as in functional mode, with every reset taken straight from its pin
+instead of through its synchronizer.
 
 ==========  =============  ===================================  ====================================
 Reset       Seen at        While asserted                       After it ends
@@ -525,7 +532,9 @@ rst_core_n  every port     rx_ready falls at the next TLP       rx_ready rises o
                            at half rate. A host-bound TLP is    before the reset are dropped.
                            delivered whole on ``host_``, and a
                            peer-bound one is discarded. A TLP
-                           in progress on ``tx_`` is ended
+                           in progress on ``tx_`` whose last
+                           beat has left the egress FIFO
+                           completes, and any other is ended
                            with an empty beat that carries
                            tx_eop and tx_abort. ``host_``
                            keeps delivering host-bound TLPs,
@@ -533,7 +542,9 @@ rst_core_n  every port     rx_ready falls at the next TLP       rx_ready rises o
                            are lost.
 rst_reg_n   register port  A request in progress is dropped     A request raised in the first cycle
                            without reg_ack, and no request is   after the reset is served.
-                           acknowledged.
+                           acknowledged. An acknowledge
+                           already raised when rst_reg_n
+                           asserts completes its cycle.
 rst_reg_n   every port     Every TLP whose header is taken      The reset table is replayed, and
                            more than three pclk cycles after    every window stays disabled until it
                            the assertion goes to the host, and  is written.

@@ -425,7 +425,7 @@ open closes the open TLP in the same way. The top forwards such a TLP like any
 other, and the destination partition's ``port_tx`` ends it with tx_abort. The
 ingress drops the following beats and TLPs without forwarding them:
 
-- a header-only beat that carries abort,
+- a header beat of a TLP without data that carries abort,
 - a data beat that belongs to no open TLP,
 - a completion whose tag lookup misses (section 7),
 - a TLP of class 3 or addressed to its own port.
@@ -466,7 +466,9 @@ credit types. The link count holds every credit consumed on the link and is
 cleared only by the partition's pclk reset. The sent count holds the credits
 consumed since the egress FIFO last cleared and is cleared by either partition
 reset. A TLP's credits (Bejar-P2P Interface, section 5.3) enter both counts when
-its header beat leaves on ``tx_``. A TLP that is ended with tx_abort is taken
+its header beat leaves on ``tx_``, except that a TLP whose header leaves while
+the partition's core side is in reset enters the link count only. A TLP that is
+ended with tx_abort is taken
 out of the link count again when its abort beat leaves, because the controller
 nullifies it and the link partner frees no credits for it. It stays in the sent
 count, because the top counted it as issued, so issued less sent returns to 0
@@ -573,7 +575,9 @@ host_np_ok low tells the partition that the host path takes no more non-posted
 requests. It reaches rx_np_ok two cycles after it falls at the pin (input
 register and rx_np_ok register). After host_np_ok falls at the pin the host path
 may therefore still receive up to 8 non-posted TLPs, two for those two cycles
-and up to six that are already inside the partition. The host path must accept
+and up to six that are already inside the partition. These are counted from
+the TLPs whose first beat leaves on ``host_`` in or after the cycle in which
+host_np_ok falls at the pin. The host path must accept
 them, and host_ready never waits on non-posted space, because posted TLPs and
 completions queued behind a non-posted request would otherwise stop.
 
@@ -604,7 +608,8 @@ becomes draining and is no longer aged. A request thus times out between one and
 two tick periods after it issued. A draining entry is freed by its final
 completion or by the second tick after it began draining. The tick counter is
 compared with CPL_TIMEOUT, so a write changes the length of the tick period in
-progress once. A value of 0 stops the tick.
+progress once, and a value below the count already reached ends the period in
+the next cycle. A value of 0 stops the tick.
 
 The generation advances once for every rst_core_n and is kept outside the core
 reset, so completions of requests issued before a core reset are dropped. The
@@ -689,8 +694,9 @@ reset lasts only a few cycles.
 The top's queues, tag tables and counts clear and the tag generation advances.
 In each partition the core side and both FIFOs reset, egress_fc_avail and
 egress_fc_sent clear (section 6.1) and the admission counters restart at 8.
-``port_tx`` keeps its link count and clears its sent count. A TLP cut on
-``tx_`` is ended with an empty beat that carries tx_eop and tx_abort.
+``port_tx`` keeps its link count and clears its sent count. A TLP in progress
+on ``tx_`` whose last beat has left the egress FIFO completes, and any other is
+ended with an empty beat that carries tx_eop and tx_abort.
 
 rx_ready falls at the next TLP boundary. A TLP that has already started on
 ``rx_`` is taken to its eop at half rate (one beat every other cycle), whatever
