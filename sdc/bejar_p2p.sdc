@@ -205,8 +205,11 @@ if {$partition_reference} {
 set core_crossing $core_period
 set pclk_crossing $pclk_period
 
-# Configuration bus from reg_clk: the toggle enters synchronizers, and the
-# address, data and last flag are held until every receiver acknowledges
+# Configuration bus from reg_clk. The toggle enters synchronizers. The
+# address, data and last flag load on the edge that flips the toggle and
+# hold until every receiver acknowledges. A receiver takes them two of its
+# own edges after the toggle reaches its first synchronizer stage, so one
+# period bounds them.
 set config_bus   [get_cells {u_regs.cfg_req* u_regs.cfg_addr* u_regs.cfg_wdata* u_regs.cfg_last*}]
 set config_pins  [get_pins -filter "direction == input" u_port*/cfg_*]
 set_max_delay $core_crossing -ignore_clock_latency -from $config_bus -to [get_clocks core_clk]

@@ -128,9 +128,11 @@ set_output_delay {*}$outside -min 0.0     $core_outputs
 set config_inputs  [get_ports -filter "direction == input"  cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 
-# cfg_req and cfg_reset_n enter synchronizers, the address, data and last
-# flag are held stable from before the toggle until the acknowledge, and
-# cfg_port_id is tied at the top.
+# cfg_req and cfg_reset_n enter synchronizers, and cfg_port_id is tied at
+# the top. The address, data and last flag load on the reg_clk edge that
+# flips cfg_req and hold until the acknowledge. The receiver takes them two
+# pclk edges after the toggle reaches its first synchronizer stage, so the
+# bound below leaves them settled.
 set_max_delay 300.0 -ignore_clock_latency -from $config_inputs
 set_false_path -hold -from $config_inputs
 

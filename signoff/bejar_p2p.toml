@@ -142,7 +142,7 @@ scheme = "qualified"
 from   = ["u_regs.cfg_addr", "u_regs.cfg_wdata"]
 to     = ["u_cfg_core.engine_id", "u_cfg_core.cpl_timeout"]
 modes  = ["func"]
-reason = "configuration word held from before its toggle until the core receiver acknowledges"
+reason = "configuration word, loaded on the reg_clk edge that flips the toggle and held until the core receiver acknowledges; the receiver takes it two core_clk edges after the toggle reaches its first synchronizer stage, and its path is bounded to one period"
 
 [[crossing]]
 scheme = "other"

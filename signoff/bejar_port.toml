@@ -177,7 +177,7 @@ reason = "core reset pin, synchronized into both domains"
 scheme = "reset"
 from   = ["core_running"]
 modes  = ["func"]
-reason = "the core side's running level, which holds the pclk side's admission counters and rx_ready in reset"
+reason = "the core side's running level, synchronized into pclk, which holds rx_ready low; the admission counters reset through the pclk-synchronized core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -202,7 +202,7 @@ reason = "credit snapshot held stable until its synchronized toggle has been tak
 scheme = "qualified"
 from   = ["cfg_wdata", "cfg_addr", "cfg_last"]
 modes  = ["func"]
-reason = "configuration word held stable from before its toggle until the acknowledge"
+reason = "configuration word, loaded on the reg_clk edge that flips the toggle and held until the acknowledge; the receiver takes it two pclk edges after the toggle reaches its first synchronizer stage, and its path from the pin is bounded"
 
 [[crossing]]
 scheme = "static"
