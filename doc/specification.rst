@@ -285,10 +285,11 @@ skid. The routing rules are those of the Bejar-P2P Interface document, section
 4. ``port_ingress`` pops the FIFO on core_clk and presents each beat on
 ``ingress_`` until the top takes it.
 
-A non-posted hit enters the FIFO only with an admission credit for its
-destination. rx_np_ok falls before any destination can run short of admission
-credits (section 6.3) and while host_np_ok is low (section 6.4). No non-posted
-TLP is ever parked, so posted TLPs and completions never wait behind one.
+Except for a request cut at its header (section 6.3), a non-posted hit enters
+the FIFO only with an admission credit for its destination. rx_np_ok falls
+before any destination can run short of admission credits (section 6.3) and
+while host_np_ok is low (section 6.4). No non-posted TLP is ever parked, so
+posted TLPs and completions never wait behind one.
 
 3.3 Transmit path and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +542,9 @@ which it falls.
 Each source holds 8 admission credits for its non-posted queue at each
 destination, one for each header entry of that queue. The pclk-side counter for
 destination d takes a credit at the clock edge at which a non-posted hit to d
-leaves decode stage 2. The top returns the credit on ingress_np_credit when the
+leaves decode stage 2. A request without data that is cut at its header leaves
+as one beat with abort, which the top drops (section 4.4), so it neither takes
+nor waits for a credit. The top returns the credit on ingress_np_credit when the
 request leaves its queue, whether it issues or is answered as in section 8.2,
 but returns none to a source while that source's egress_port_reset is high.
 ``port_fc`` counts the returns on core_clk and carries the count to pclk in Gray

@@ -303,6 +303,7 @@ module port_decode (
   logic        peer_cut;
   logic        cut_now;
   logic        discard;
+  logic        header_cut;
   logic        non_posted;
   logic [3:0]  admit_ok;
   logic        peer_go;
@@ -313,7 +314,13 @@ module port_decode (
   // way is dropped too, even after the reset has ended.
   assign cut_now    = !fifo_reset_n | (!stage2_sop & peer_cut);
   assign discard    = stage2_drop | cut_now;
-  assign non_posted = stage2_sop & (stage2_class == CLS_NP);
+
+  // A request without data that is cut at its header leaves with abort on
+  // that beat, and the top drops it before any queue, so no credit would
+  // come back. It neither takes a credit nor waits for one.
+  assign header_cut = stage2_abort & !stage2_data[HDR_FMT_DATA_BIT];
+  assign non_posted = stage2_sop & (stage2_class == CLS_NP) & !header_cut;
+
   assign peer_go    = discard | (!fifo_full & (!non_posted | admit_ok[stage2_dest]));
   assign stage2_go  = stage2_peer ? peer_go : host_space;
   assign advance    = !stage2_valid | stage2_go;
