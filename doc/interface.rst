@@ -568,11 +568,16 @@ No.  Case                                            Outcome
 4    A register write and a read of the same         The read returns the written value from the
      address                                         master copy, possibly before the partitions
                                                      have taken it.
-5    A register write and TLPs in flight             TLPs decoded before a partition's shadow is
-                                                     written use the old value, and those after use
-                                                     the new. Within the broadcast the order is
-                                                     free, and the acknowledge of the next write
-                                                     bounds it.
+5    A register write and TLPs in flight             A TLP takes every shadow value as its header
+                                                     leaves the rx register for the skid or decode
+                                                     stage 1 (Bejar-P2P Specification, section 3.2),
+                                                     and a write of ENGINE_ID counts there one pclk
+                                                     cycle late (section 4.3). TLPs that pass that
+                                                     point before a partition's shadow is written
+                                                     use the old value, and those after use the new,
+                                                     however long a stall then holds them. Within
+                                                     the broadcast the order is free, and the
+                                                     acknowledge of the next write bounds it.
 6    A write that arrives during a replay            It is acknowledged, and its broadcast follows
                                                      the replay, so every partition ends with the
                                                      new value.

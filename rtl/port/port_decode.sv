@@ -69,6 +69,7 @@ module port_decode (
     logic [3:0]    limit_high_less;
     logic [3:0]    limit_high_equal;
     logic [3:0]    limit_low_reached;
+    logic [3:0]    window_enabled;
     logic [3:0]    bus_hit;
     logic          engine_hit;
   } stage1_t;
@@ -97,12 +98,16 @@ module port_decode (
   assign requester_bus = beat_data[95:88];
 
   // The own engine ID is copied from its shadow a cycle later, so that the
-  // compare below does not wait on the port number select
+  // compare below does not wait on the port number select. Shadow writes
+  // come many cycles apart, so a header that sees the old ID in the cycle
+  // after an ENGINE_ID write still sees the whole configuration before it.
   always_ff @(posedge pclk) begin
     own_engine_id <= shadow[own_port].engine_id;
   end
 
-  // The 44-bit compares are split in halves of 22 bits across the stages
+  // The 44-bit compares are split in halves of 22 bits across the stages.
+  // Every term taken from the shadows is sampled here, as the beat enters
+  // stage 1 or the skid, so a header held in either keeps one configuration.
   always_comb begin
     fresh.data          = beat_data;
     fresh.sop           = beat_sop;
@@ -121,6 +126,7 @@ module port_decode (
       fresh.limit_high_less[port]   = address[43:22] <  shadow[port].limit[43:22];
       fresh.limit_high_equal[port]  = address[43:22] == shadow[port].limit[43:22];
       fresh.limit_low_reached[port] = address[21:0]  <= shadow[port].limit[21:0];
+      fresh.window_enabled[port]    = shadow[port].window_enable;
       fresh.bus_hit[port]           = shadow[port].bus_enable
                                     & (requester_bus >= shadow[port].secondary)
                                     & (requester_bus <= shadow[port].subordinate)
@@ -173,7 +179,7 @@ module port_decode (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      window_hit[port] = shadow[port].window_enable
+      window_hit[port] = stage1.window_enabled[port]
                        & (stage1.base_high_greater[port] | (stage1.base_high_equal[port]  & stage1.base_low_reached[port]))
                        & (stage1.limit_high_less[port]   | (stage1.limit_high_equal[port] & stage1.limit_low_reached[port]))
                        & (own_port != 2'(port));
