@@ -220,14 +220,15 @@ address.
 4.3 Completions
 ~~~~~~~~~~~~~~~
 
-A completion at port N whose Requester ID equals port N's ENGINE_ID, while
-CONTROL[0] of port N is 1, is forwarded with lookup set and its dest field 0.
-The top finds its destination in N's tag table (Bejar-P2P Specification, section
-7). A write of ENGINE_ID reaches this compare one pclk cycle after it reaches
-the shadow. Otherwise the completion is a hit to port d when d is not N,
-CONTROL[1] of port d is 1 and BUS_RANGE secondary_d <= Requester ID[15:8] <=
-subordinate_d, and the lowest d wins. Such a completion is forwarded unchanged.
-Every other completion goes to the host.
+A completion at port N whose Requester ID equals port N's ENGINE_ID, once that
+register has been written after rst_reg_n, is forwarded with lookup set and its
+dest field 0, whatever CONTROL of port N holds. The top finds its destination in
+N's tag table (Bejar-P2P Specification, section 7). A write of ENGINE_ID reaches
+this compare one pclk cycle after it reaches the shadow. Otherwise the
+completion is a hit to port d when d is not N, CONTROL[1] of port d is 1 and
+BUS_RANGE secondary_d <= Requester ID[15:8] <= subordinate_d, and the lowest d
+wins. Such a completion is forwarded unchanged. Every other completion goes to
+the host.
 
 4.4 Malformed and poisoned TLPs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,11 +354,13 @@ ENGINE_ID of port p must be an ID whose completions the devices below port p
 return through port p, and differ from every other Requester ID seen there. It
 is changed only while CONTROL[0] of port p is 0 and no request forwarded to port
 p is outstanding, because completions carrying the old ID are no longer looked
-up. The use of CPL_TIMEOUT is given in the Bejar-P2P Specification, section 7.
-STATUS bit 4+p is partition p's egress_port_reset (section 7.2) synchronized to
-reg_clk. STATUS bits 1:0 are the tag generation, which is bits 7:6 of every
-forwarded tag. It advances once for each rst_core_n and is cleared only by
-rst_reg_n.
+up. Completions to ENGINE_ID are looked up from its first write after rst_reg_n,
+and disabling the window does not stop them, so a window can be moved while
+requests forwarded to port p are outstanding. The use of CPL_TIMEOUT is given in
+the Bejar-P2P Specification, section 7. STATUS bit 4+p is partition p's
+egress_port_reset (section 7.2) synchronized to reg_clk. STATUS bits 1:0 are the
+tag generation, which is bits 7:6 of every forwarded tag. It advances once for
+each rst_core_n and is cleared only by rst_reg_n.
 
 6.2 Undefined accesses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +463,9 @@ side, out of reset, has taken a complete replay.
 core_clk receiver. cfg_addr selects port cfg_addr[4:3] and register
 cfg_addr[2:0], which is the register's offset divided by 4 (0 to 6). cfg_addr
 0x1F carries CPL_TIMEOUT to the core_clk receiver, and the partitions
-acknowledge it without a write. cfg_wdata is the whole register value.
+acknowledge it without a write. cfg_wdata is the whole register value. In an
+ENGINE_ID word bit 16 is also set once that register has been written after
+rst_reg_n, so replays carry it, although the register reads it as 0.
 
 ``p2p_regs`` sets cfg_addr, cfg_wdata and cfg_last and then toggles cfg_req. A
 receiver takes the word when its synchronized cfg_req differs from its cfg_ack,

@@ -722,17 +722,18 @@ those tag entries time out.
 ---------------
 
 ``p2p_regs`` holds the master copy of every port's memory window (base and limit
-at 1 MB granularity), bus range, engine ID and enables, and the completion
-timeout. A register write completes in the master copy and then goes out on
-``cfg_`` as an address, data and toggle held stable until every partition not in
-reset and the top's core_clk receiver have acknowledged it. Each partition keeps
-pclk shadows of all four ports' entries and ignores its own window for routing.
-A partition reset or rst_reg_n clears every field of its shadows. The core_clk
-receiver keeps the engine IDs and CPL_TIMEOUT for the fabric, and only rst_reg_n
-resets them. After a partition's reset ``p2p_regs`` replays the whole table, and
-the partition keeps rx_ready low until it has taken a complete replay. The
-register map, the protocol and the ``cfg_`` bus are given in the Bejar-P2P
-Interface document, sections 6 and 7.
+at 1 MB granularity), bus range, engine ID and enables, a mark of each engine ID
+written since rst_reg_n, and the completion timeout. A register write completes
+in the master copy and then goes out on ``cfg_`` as an address, data and toggle
+held stable until every partition not in reset and the top's core_clk receiver
+have acknowledged it. Each partition keeps pclk shadows of all four ports'
+entries and ignores its own window for routing. A partition reset or rst_reg_n
+clears every field of its shadows. The core_clk receiver keeps the engine IDs
+and CPL_TIMEOUT for the fabric, and only rst_reg_n resets them. After a
+partition's reset ``p2p_regs`` replays the whole table, and the partition keeps
+rx_ready low until it has taken a complete replay. The register map, the
+protocol and the ``cfg_`` bus are given in the Bejar-P2P Interface document,
+sections 6 and 7.
 
 10 Crossings
 ------------

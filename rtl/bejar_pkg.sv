@@ -64,6 +64,7 @@ package bejar_pkg;
     logic [43:0] limit;
     logic [7:0]  secondary;
     logic [7:0]  subordinate;
+    logic        engine_id_written;
     logic [15:0] engine_id;
   } shadow_t;
 
@@ -75,6 +76,9 @@ package bejar_pkg;
   localparam logic [2:0] CFG_BUS_RANGE    = 3'd4;
   localparam logic [2:0] CFG_ENGINE_ID    = 3'd5;
   localparam logic [2:0] CFG_CONTROL      = 3'd6;
+
+  // Configuration bus: ENGINE_ID words carry whether the ID was written
+  localparam int CFG_ENGINE_WRITTEN_BIT = 16;
 
   // Configuration bus: global words
   localparam logic [4:0] CFG_CPL_TIMEOUT  = 5'h1F;
@@ -92,7 +96,7 @@ package bejar_pkg;
       CFG_MEM_LIMIT_LO: config_word = {entry.limit[11:0], 20'b0};
       CFG_MEM_LIMIT_HI: config_word = entry.limit[43:12];
       CFG_BUS_RANGE:    config_word = {16'b0, entry.subordinate, entry.secondary};
-      CFG_ENGINE_ID:    config_word = {16'b0, entry.engine_id};
+      CFG_ENGINE_ID:    config_word = {15'b0, entry.engine_id_written, entry.engine_id};
       CFG_CONTROL:      config_word = {30'b0, entry.bus_enable, entry.window_enable};
       default:          config_word = 32'b0;
     endcase
@@ -110,7 +114,10 @@ package bejar_pkg;
         config_update.secondary   = word[7:0];
         config_update.subordinate = word[15:8];
       end
-      CFG_ENGINE_ID:    config_update.engine_id    = word[15:0];
+      CFG_ENGINE_ID: begin
+        config_update.engine_id         = word[15:0];
+        config_update.engine_id_written = word[CFG_ENGINE_WRITTEN_BIT];
+      end
       CFG_CONTROL: begin
         config_update.window_enable = word[0];
         config_update.bus_enable    = word[1];

@@ -76,6 +76,7 @@ module port_decode (
 
   stage1_t      fresh;
   logic [15:0]  own_engine_id;
+  logic         own_engine_written;
   logic [2:0]   format;
   logic [4:0]   tlp_type;
   logic         memory_type;
@@ -102,7 +103,8 @@ module port_decode (
   // come many cycles apart, so a header that sees the old ID in the cycle
   // after an ENGINE_ID write still sees the whole configuration before it.
   always_ff @(posedge pclk) begin
-    own_engine_id <= shadow[own_port].engine_id;
+    own_engine_id      <= shadow[own_port].engine_id;
+    own_engine_written <= shadow[own_port].engine_id_written;
   end
 
   // The 44-bit compares are split in halves of 22 bits across the stages.
@@ -132,8 +134,9 @@ module port_decode (
                                     & (requester_bus <= shadow[port].subordinate)
                                     & (own_port != 2'(port));
     end
-    // Requests reach the engine ID only through the own window
-    fresh.engine_hit = (requester_id == own_engine_id) & shadow[own_port].window_enable;
+    // Lookup waits for the first ENGINE_ID write, so that the reset value
+    // never catches completions to the host
+    fresh.engine_hit = (requester_id == own_engine_id) & own_engine_written;
   end
 
   // Skid entry, filled while stage 1 is held

@@ -130,6 +130,7 @@ module p2p_regs
   logic         write_busy;
   logic         accept;
   logic [31:0]  read_word;
+  logic [31:0]  master_word;
   shadow_t [3:0] master;
   logic [23:0]  cpl_timeout;
 
@@ -182,6 +183,8 @@ module p2p_regs
     read_word = 32'b0;
     if (port_hit)
       read_word = config_word(master[request_port], request_number);
+    if (port_hit && request_number == CFG_ENGINE_ID)
+      read_word[CFG_ENGINE_WRITTEN_BIT] = 1'b0;
     if (id_hit)
       read_word = ID_VALUE;
     if (timeout_hit)
@@ -207,13 +210,21 @@ module p2p_regs
   // Master copy
   // ----------------------------------------------------------------------
 
+  // A write of ENGINE_ID also marks the ID as written until rst_reg_n. The
+  // mark goes out with the ID, so replays carry it, and never reads back.
+  always_comb begin
+    master_word = request_data;
+    if (request_number == CFG_ENGINE_ID)
+      master_word[CFG_ENGINE_WRITTEN_BIT] = 1'b1;
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!register_reset_n) begin
       master      <= '0;
       cpl_timeout <= CPL_TIMEOUT_RESET;
     end else if (accept && master_write) begin
       if (port_hit)
-        master[request_port] <= config_update(master[request_port], request_number, request_data);
+        master[request_port] <= config_update(master[request_port], request_number, master_word);
       else
         cpl_timeout <= request_data[CPL_TIMEOUT_W-1:0];
     end
