@@ -222,14 +222,15 @@ address.
 4.3 Completions
 ~~~~~~~~~~~~~~~
 
-A completion at port N whose Requester ID equals port N's ENGINE_ID, while
-CONTROL[0] of port N is 1, is forwarded with lookup set and its dest field 0.
-The top finds its destination in N's tag table (Bejar-P2P Specification, section
-7). A write of ENGINE_ID reaches this compare one pclk cycle after it reaches
-the shadow. Otherwise the completion is a hit to port d when d is not N,
-CONTROL[1] of port d is 1 and BUS_RANGE secondary_d <= Requester ID[15:8] <=
-subordinate_d, and the lowest d wins. Such a completion is forwarded unchanged.
-Every other completion goes to the host.
+A completion at port N whose Requester ID equals port N's ENGINE_ID, once that
+register has been written after rst_reg_n, is forwarded with lookup set and its
+dest field 0, whatever CONTROL of port N holds. The top finds its destination in
+N's tag table (Bejar-P2P Specification, section 7). A write of ENGINE_ID reaches
+this compare one pclk cycle after it reaches the shadow. Otherwise the
+completion is a hit to port d when d is not N, CONTROL[1] of port d is 1 and
+BUS_RANGE secondary_d <= Requester ID[15:8] <= subordinate_d, and the lowest d
+wins. Such a completion is forwarded unchanged. Every other completion goes to
+the host.
 
 4.4 Malformed and poisoned TLPs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,12 +359,15 @@ ENGINE_ID of port p must be an ID whose completions the devices below port p
 return through port p, and differ from every other Requester ID seen there. It
 is changed only while CONTROL[0] of port p is 0 and no request forwarded to port
 p is outstanding, because completions carrying the old ID are no longer looked
-up. The use of CPL_TIMEOUT is given in the Bejar-P2P Specification, section 7.
-STATUS bit 4+p is partition p's egress_port_reset (section 7.2) synchronized to
-reg_clk. STATUS bits 1:0 are the tag generation, which is bits 7:6 of every
-forwarded tag. It is 0 after power-up and is cleared only by rst_reg_n. It
-advances once for each rst_core_n, within three reg_clk cycles after rst_core_n
-asserts, so STATUS shows the new value during the reset.
+up. Completions to ENGINE_ID are looked up from its first write after rst_reg_n,
+and disabling the window does not stop them, so a window can be moved while
+requests forwarded to port p are outstanding. The use of CPL_TIMEOUT is given in
+the Bejar-P2P Specification, section 7. STATUS bit 4+p is partition p's
+egress_port_reset (section 7.2) synchronized to reg_clk. STATUS bits 1:0 are the
+tag generation, which is bits 7:6 of every forwarded tag. It is 0 after power-up
+and is cleared only by rst_reg_n. It advances once for each rst_core_n, within
+three reg_clk cycles after rst_core_n asserts, so STATUS shows the new value
+during the reset.
 
 6.2 Undefined accesses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -467,7 +471,9 @@ side, out of reset, has taken a complete replay.
 core_clk receiver. cfg_addr selects port cfg_addr[4:3] and register
 cfg_addr[2:0], which is the register's offset divided by 4 (0 to 6). cfg_addr
 0x1F carries CPL_TIMEOUT to the core_clk receiver, and the partitions
-acknowledge it without a write. cfg_wdata is the whole register value.
+acknowledge it without a write. cfg_wdata is the whole register value. In an
+ENGINE_ID word bit 16 is also set once that register has been written after
+rst_reg_n, so replays carry it, although the register reads it as 0.
 
 ``p2p_regs`` loads cfg_addr, cfg_wdata and cfg_last on the reg_clk edge that
 toggles cfg_req. A receiver takes the word when its synchronized cfg_req differs
@@ -579,11 +585,16 @@ No.  Case                                            Outcome
 4    A register write and a read of the same         The read returns the written value from the
      address                                         master copy, possibly before the partitions
                                                      have taken it.
-5    A register write and TLPs in flight             TLPs decoded before a partition's shadow is
-                                                     written use the old value, and those after use
-                                                     the new. Within the broadcast the order is
-                                                     free, and the acknowledge of the next write
-                                                     bounds it.
+5    A register write and TLPs in flight             A TLP takes every shadow value as its header
+                                                     leaves the rx register for the skid or decode
+                                                     stage 1 (Bejar-P2P Specification, section 3.2),
+                                                     and a write of ENGINE_ID counts there one pclk
+                                                     cycle late (section 4.3). TLPs that pass that
+                                                     point before a partition's shadow is written
+                                                     use the old value, and those after use the new,
+                                                     however long a stall then holds them. Within
+                                                     the broadcast the order is free, and the
+                                                     acknowledge of the next write bounds it.
 6    A write that arrives during a replay            It is acknowledged, and its broadcast follows
                                                      the replay, so every partition ends with the
                                                      new value.
@@ -607,6 +618,8 @@ No.  Case                                            Outcome
      is counted                                      the top sees both or neither.
 14   A request in progress when rst_reg_n asserts    It is dropped without reg_ack, and a request is
                                                      taken again only after reg_req has fallen.
-15   A non-posted header beat presented as rx_np_ok  It is taken and holds an admission credit.
-     falls
+15   A non-posted header beat presented as rx_np_ok  It is taken and holds an admission credit,
+     falls                                           unless it is a request without data cut at
+                                                     its header (Bejar-P2P Specification, section
+                                                     6.3).
 ===  ==============================================  ===============================================

@@ -69,12 +69,14 @@ module port_decode (
     logic [3:0]    limit_high_less;
     logic [3:0]    limit_high_equal;
     logic [3:0]    limit_low_reached;
+    logic [3:0]    window_enabled;
     logic [3:0]    bus_hit;
     logic          engine_hit;
   } stage1_t;
 
   stage1_t      fresh;
   logic [15:0]  own_engine_id;
+  logic         own_engine_written;
   logic [2:0]   format;
   logic [4:0]   tlp_type;
   logic         memory_type;
@@ -97,12 +99,17 @@ module port_decode (
   assign requester_bus = beat_data[95:88];
 
   // The own engine ID is copied from its shadow a cycle later, so that the
-  // compare below does not wait on the port number select
+  // compare below does not wait on the port number select. Shadow writes
+  // come many cycles apart, so a header that sees the old ID in the cycle
+  // after an ENGINE_ID write still sees the whole configuration before it.
   always_ff @(posedge pclk) begin
-    own_engine_id <= shadow[own_port].engine_id;
+    own_engine_id      <= shadow[own_port].engine_id;
+    own_engine_written <= shadow[own_port].engine_id_written;
   end
 
-  // The 44-bit compares are split in halves of 22 bits across the stages
+  // The 44-bit compares are split in halves of 22 bits across the stages.
+  // Every term taken from the shadows is sampled here, as the beat enters
+  // stage 1 or the skid, so a header held in either keeps one configuration.
   always_comb begin
     fresh.data          = beat_data;
     fresh.sop           = beat_sop;
@@ -121,13 +128,15 @@ module port_decode (
       fresh.limit_high_less[port]   = address[43:22] <  shadow[port].limit[43:22];
       fresh.limit_high_equal[port]  = address[43:22] == shadow[port].limit[43:22];
       fresh.limit_low_reached[port] = address[21:0]  <= shadow[port].limit[21:0];
+      fresh.window_enabled[port]    = shadow[port].window_enable;
       fresh.bus_hit[port]           = shadow[port].bus_enable
                                     & (requester_bus >= shadow[port].secondary)
                                     & (requester_bus <= shadow[port].subordinate)
                                     & (own_port != 2'(port));
     end
-    // Requests reach the engine ID only through the own window
-    fresh.engine_hit = (requester_id == own_engine_id) & shadow[own_port].window_enable;
+    // Lookup waits for the first ENGINE_ID write, so that the reset value
+    // never catches completions to the host
+    fresh.engine_hit = (requester_id == own_engine_id) & own_engine_written;
   end
 
   // Skid entry, filled while stage 1 is held
@@ -173,7 +182,7 @@ module port_decode (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      window_hit[port] = shadow[port].window_enable
+      window_hit[port] = stage1.window_enabled[port]
                        & (stage1.base_high_greater[port] | (stage1.base_high_equal[port]  & stage1.base_low_reached[port]))
                        & (stage1.limit_high_less[port]   | (stage1.limit_high_equal[port] & stage1.limit_low_reached[port]))
                        & (own_port != 2'(port));
@@ -303,6 +312,7 @@ module port_decode (
   logic        peer_cut;
   logic        cut_now;
   logic        discard;
+  logic        header_cut;
   logic        non_posted;
   logic [3:0]  admit_ok;
   logic        peer_go;
@@ -313,7 +323,13 @@ module port_decode (
   // way is dropped too, even after the reset has ended.
   assign cut_now    = !fifo_reset_n | (!stage2_sop & peer_cut);
   assign discard    = stage2_drop | cut_now;
-  assign non_posted = stage2_sop & (stage2_class == CLS_NP);
+
+  // A request without data that is cut at its header leaves with abort on
+  // that beat, and the top drops it before any queue, so no credit would
+  // come back. It neither takes a credit nor waits for one.
+  assign header_cut = stage2_abort & !stage2_data[HDR_FMT_DATA_BIT];
+  assign non_posted = stage2_sop & (stage2_class == CLS_NP) & !header_cut;
+
   assign peer_go    = discard | (!fifo_full & (!non_posted | admit_ok[stage2_dest]));
   assign stage2_go  = stage2_peer ? peer_go : host_space;
   assign advance    = !stage2_valid | stage2_go;
