@@ -596,7 +596,9 @@ draining. A completion that arrives in the cycle of its entry's timeout is
 therefore still restored. Otherwise its Requester ID and Tag are restored and it
 is routed to source s. A final completion frees the entry, whether it was
 delivered or dropped. A completion is final when it has no data or when its Byte
-Count is at most Length x 4 - Lower Address[1:0].
+Count is at most Length x 4 - Lower Address[1:0]. A request that is ended with
+tx_abort (section 4.4) never reaches its completer, so its entry is freed when
+the top loads its abort beat into the egress register.
 
 A global tick comes every CPL_TIMEOUT core cycles (65,536 after reset, about 58
 us). A valid entry is marked aged at its first tick. At the second it times out,

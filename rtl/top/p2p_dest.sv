@@ -49,6 +49,8 @@ module p2p_dest #(
   output logic [15:0]        tag_write_requester_id,
   output logic [7:0]         tag_write_tag,
   output logic [1:0]         tag_write_source,
+  output logic               abort_free,
+  output logic [5:0]         abort_index,
   // Unsupported Request completions to this port's ingress
   output logic               reject_valid,
   input  logic               reject_ready,
@@ -369,6 +371,8 @@ module p2p_dest #(
     .tag_write_requester_id (tag_write_requester_id),
     .tag_write_tag          (tag_write_tag),
     .tag_write_source       (tag_write_source),
+    .abort_free             (abort_free),
+    .abort_index            (abort_index),
     .reject_valid           (reject_valid),
     .reject_load            (reject_load),
     .reject_request         (reject_request),

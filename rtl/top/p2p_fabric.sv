@@ -98,6 +98,8 @@ module p2p_fabric (
   logic [3:0][15:0]  tag_write_requester_id;
   logic [3:0][7:0]   tag_write_tag;
   logic [3:0][1:0]   tag_write_source;
+  logic [3:0]        abort_free;
+  logic [3:0][5:0]   abort_index;
   logic [3:0][3:0]   dest_np_credit;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -170,6 +172,8 @@ module p2p_fabric (
       .lookup_source          (lookup_source),
       .free_enable            (free_enable),
       .free_index             (free_index),
+      .abort_free             (abort_free[p]),
+      .abort_index            (abort_index[p]),
       .alloc_ready            (alloc_ready[p]),
       .alloc_ready_after_take (alloc_ready_after_take[p]),
       .alloc_index            (alloc_index[p]),
@@ -230,6 +234,8 @@ module p2p_fabric (
       .tag_write_requester_id (tag_write_requester_id[d]),
       .tag_write_tag          (tag_write_tag[d]),
       .tag_write_source       (tag_write_source[d]),
+      .abort_free             (abort_free[d]),
+      .abort_index            (abort_index[d]),
       .reject_valid           (reject_valid[d]),
       .reject_ready           (reject_ready[d]),
       .reject_header          (reject_header[d]),

@@ -53,6 +53,8 @@ module p2p_issue #(
   output logic [15:0]      tag_write_requester_id,
   output logic [7:0]       tag_write_tag,
   output logic [1:0]       tag_write_source,
+  output logic             abort_free,
+  output logic [5:0]       abort_index,
   // Unsupported Request path
   input  logic             reject_valid,
   output logic             reject_load,
@@ -354,6 +356,12 @@ module p2p_issue #(
   assign header_out  = issue_valid && !issue_discard;
   assign data_out    = read_valid && !port_down;
   assign egress_load = header_out || data_out;
+
+  // A request ended with abort never reaches its completer, so its tag
+  // entry is freed as the abort beat is loaded. The issue registers still
+  // hold that request, because the next grant waits for the stream to end.
+  assign abort_free  = data_out && read_last && read_abort && issue_tagged;
+  assign abort_index = issue_tag_index;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

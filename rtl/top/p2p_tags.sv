@@ -18,6 +18,9 @@ module p2p_tags (
   output logic [1:0]   lookup_source,
   input  logic         free_enable,
   input  logic [5:0]   free_index,
+  // Requests ended with tx_abort
+  input  logic         abort_free,
+  input  logic [5:0]   abort_index,
   // Allocation at issue
   output logic         alloc_ready,
   output logic         alloc_ready_after_take,
@@ -69,6 +72,10 @@ module p2p_tags (
         end
 
         if (free_enable && free_index == i[5:0]) begin
+          entry_valid[i] <= 1'b0;
+        end
+
+        if (abort_free && abort_index == i[5:0]) begin
           entry_valid[i] <= 1'b0;
         end
 
