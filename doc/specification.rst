@@ -584,8 +584,8 @@ Each destination D has a tag table of 64 entries. A non-posted request from
 source s that issues to D takes a free entry i. Its Requester ID is replaced by
 D's ENGINE_ID, its Tag by {gen[1:0], i[5:0]}, and IDO (Attr[2]) is cleared. The
 entry keeps the original Requester ID and Tag and the source port s in a 64x64
-macro, and a valid, a draining and an aged bit in flip-flops. gen is the tag
-generation kept in ``p2p_regs``.
+macro, and a valid, a draining, an aged, a left and a cohort bit in
+flip-flops. gen is the tag generation kept in ``p2p_regs``.
 
 A completion that port D marks for lookup (Bejar-P2P Interface, section 4.3) is
 looked up at C1 by tag bits 5:0. The lookup sees the entry's state as it was one
@@ -601,12 +601,26 @@ tx_abort (section 4.4) never reaches its completer, so its entry is freed when
 the top loads its abort beat into the egress register.
 
 A global tick comes every CPL_TIMEOUT core cycles (65,536 after reset, about 58
-us). A valid entry is marked aged at its first tick. At the second it times out,
-becomes draining and is no longer aged. A request thus times out between one and
-two tick periods after it issued. A draining entry is freed by its final
-completion or by the second tick after it began draining. The tick counter is
-compared with CPL_TIMEOUT, so a write changes the length of the tick period in
-progress once. A value of 0 stops the tick.
+us). The tick counter is compared with CPL_TIMEOUT, so a write changes the
+length of the tick period in progress once. A value of 0 stops the tick. An
+entry ages only at ticks that come after the top has seen its request leave
+``tx_``. It is marked aged at the first such tick, and at the second it times
+out, becomes draining and is no longer aged. A request thus times out between
+one and two tick periods after the top saw it leave, however long it waited in
+the egress path. A draining entry is freed by its final completion or by the
+second tick after it began draining.
+
+The top sees requests leave from the non-posted header count of egress_fc_sent
+(section 6.1), in which every non-posted header that has left ``tx_`` counts,
+aborted ones included. Non-posted requests leave in issue order. The table sets
+a boundary to the number of non-posted headers issued to D so far and marks
+every entry not yet seen leaving as its cohort. When the sent count has reached
+the boundary (sent less boundary, modulo 256, below 128), the cohort is marked
+left and the next boundary is set in the following cycle. An entry allocated
+after a boundary was set waits for the next one, so it is seen leaving within
+two boundaries of its departure and never before it. While D's egress_port_reset
+is high, every entry of D counts as left, because D's egress path is flushed,
+and the boundary restarts with the issued and sent counts.
 
 The generation advances once for every rst_core_n and is kept outside the core
 reset, so completions of requests issued before a core reset are dropped. The
@@ -675,8 +689,9 @@ Beats for N are dropped at its egress register.
 
 Non-posted requests that had already reached partition N are lost with its
 reset. Up to two requests presented in the first one or two cycles after
-egress_port_reset rises are lost in the partition as well. The tag entries of
-all of these time out.
+egress_port_reset rises are lost in the partition as well. Every entry of N's
+table counts as left from the start of the reset (section 7), so the entries
+of all of these time out one to two tick periods after it.
 
 Two cases are not covered. Beats that are already in another source's ingress
 stage, on their way to N when N's reset starts, are discarded only if they

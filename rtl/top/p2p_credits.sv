@@ -18,7 +18,10 @@ module p2p_credits (
   output logic             egress_ready,
   output logic [2:0]       header_one,
   output logic [2:0]       header_two,
-  output logic [2:0][4:0]  data_room
+  output logic [2:0][4:0]  data_room,
+  // Non-posted headers, for the tag table
+  output logic [7:0]       np_issued,
+  output logic [7:0]       np_sent
 );
 
   import bejar_pkg::*;
@@ -106,6 +109,10 @@ module p2p_credits (
       data_low[k]  <= data_left[4:0];
     end
   end
+
+  // The issue count takes the header in the issue register as well
+  assign np_issued = header_issued[CLS_NP] + 8'(issued_class[CLS_NP]);
+  assign np_sent   = sent_in[FC_NPH_LSB +: HDR_CREDIT_W];
 
   // A room of 32 or more covers any TLP (16 credits at most) and the one
   // pending, so only the low bits are worked on

@@ -51,6 +51,8 @@ module p2p_dest #(
   output logic [1:0]         tag_write_source,
   output logic               abort_free,
   output logic [5:0]         abort_index,
+  output logic [7:0]         np_issued,
+  output logic [7:0]         np_sent,
   // Unsupported Request completions to this port's ingress
   output logic               reject_valid,
   input  logic               reject_ready,
@@ -315,7 +317,9 @@ module p2p_dest #(
     .egress_ready   (egress_ready),
     .header_one     (header_one),
     .header_two     (header_two),
-    .data_room      (data_room)
+    .data_room      (data_room),
+    .np_issued      (np_issued),
+    .np_sent        (np_sent)
   );
 
   // ----------------------------------------------------------------------

@@ -100,6 +100,8 @@ module p2p_fabric (
   logic [3:0][1:0]   tag_write_source;
   logic [3:0]        abort_free;
   logic [3:0][5:0]   abort_index;
+  logic [3:0][7:0]   np_issued;
+  logic [3:0][7:0]   np_sent;
   logic [3:0][3:0]   dest_np_credit;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -161,6 +163,7 @@ module p2p_fabric (
       .core_clk               (core_clk),
       .core_reset_n           (core_reset_n),
       .port_reset             (port_reset),
+      .own_reset              (port_reset[p]),
       .timeout_tick           (timeout_tick),
       .lookup_read            (lookup_read),
       .lookup_read_index      (lookup_read_index),
@@ -174,6 +177,8 @@ module p2p_fabric (
       .free_index             (free_index),
       .abort_free             (abort_free[p]),
       .abort_index            (abort_index[p]),
+      .issued_count           (np_issued[p]),
+      .sent_count             (np_sent[p]),
       .alloc_ready            (alloc_ready[p]),
       .alloc_ready_after_take (alloc_ready_after_take[p]),
       .alloc_index            (alloc_index[p]),
@@ -236,6 +241,8 @@ module p2p_fabric (
       .tag_write_source       (tag_write_source[d]),
       .abort_free             (abort_free[d]),
       .abort_index            (abort_index[d]),
+      .np_issued              (np_issued[d]),
+      .np_sent                (np_sent[d]),
       .reject_valid           (reject_valid[d]),
       .reject_ready           (reject_ready[d]),
       .reject_header          (reject_header[d]),

@@ -6,6 +6,7 @@ module p2p_tags (
   input  logic         core_clk,
   input  logic         core_reset_n,
   input  logic [3:0]   port_reset,
+  input  logic         own_reset,
   input  logic         timeout_tick,
   // Completion lookup, read at C0 and used at C1
   input  logic         lookup_read,
@@ -21,6 +22,9 @@ module p2p_tags (
   // Requests ended with tx_abort
   input  logic         abort_free,
   input  logic [5:0]   abort_index,
+  // Non-posted headers issued and sent on tx_
+  input  logic [7:0]   issued_count,
+  input  logic [7:0]   sent_count,
   // Allocation at issue
   output logic         alloc_ready,
   output logic         alloc_ready_after_take,
@@ -43,13 +47,55 @@ module p2p_tags (
   logic [TAG_ENTRIES-1:0]  entry_valid;
   logic [TAG_ENTRIES-1:0]  entry_draining;
   logic [TAG_ENTRIES-1:0]  entry_aged;
+  logic [TAG_ENTRIES-1:0]  entry_left;
+  logic [TAG_ENTRIES-1:0]  entry_cohort;
   logic [1:0]              entry_source [TAG_ENTRIES];
 
+  // ----------------------------------------------------------------------
+  // Requests seen leaving tx_
+  // ----------------------------------------------------------------------
+
+  // Non-posted headers leave tx_ in issue order. A boundary takes the issue
+  // count and the entries not yet seen leaving, and once the sent count has
+  // reached it they have all left. The issue count includes the grant of
+  // the previous cycle, which matches the entries valid now.
+  logic        boundary_open;
+  logic [7:0]  boundary;
+  logic [7:0]  boundary_gap;
+  logic        boundary_passed;
+
+  assign boundary_gap    = sent_count - boundary;
+  assign boundary_passed = boundary_open && !boundary_gap[7];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || own_reset) begin
+      boundary_open <= 1'b0;
+    end else if (!boundary_open) begin
+      boundary_open <= 1'b1;
+    end else if (boundary_passed) begin
+      boundary_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!boundary_open) begin
+      boundary <= issued_count;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Entry updates
+  // ----------------------------------------------------------------------
+
+  // An entry ages only at ticks after its request has been seen leaving
+  // tx_, so a request held in the egress path keeps its tag
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       entry_valid    <= '0;
       entry_draining <= '0;
       entry_aged     <= '0;
+      entry_left     <= '0;
+      entry_cohort   <= '0;
     end else begin
       for (int i = 0; i < TAG_ENTRIES; i++) begin
 
@@ -59,8 +105,19 @@ module p2p_tags (
           entry_aged[i]     <= 1'b0;
         end
 
+        // Destination in reset, its egress path flushed
+        if (own_reset) begin
+          entry_left[i]   <= 1'b1;
+          entry_cohort[i] <= 1'b0;
+        end else if (boundary_passed) begin
+          entry_left[i]   <= entry_left[i] || entry_cohort[i];
+          entry_cohort[i] <= 1'b0;
+        end else if (!boundary_open) begin
+          entry_cohort[i] <= !entry_left[i];
+        end
+
         // Completion timeout, twice for a draining entry
-        if (timeout_tick && entry_valid[i]) begin
+        if (timeout_tick && entry_valid[i] && entry_left[i]) begin
           if (!entry_aged[i]) begin
             entry_aged[i] <= 1'b1;
           end else if (!entry_draining[i]) begin
@@ -83,6 +140,8 @@ module p2p_tags (
           entry_valid[i]    <= 1'b1;
           entry_draining[i] <= 1'b0;
           entry_aged[i]     <= 1'b0;
+          entry_left[i]     <= 1'b0;
+          entry_cohort[i]   <= 1'b0;
         end
       end
     end
