@@ -580,8 +580,9 @@ No.  Case                                            Outcome
                                                      matches the port's ENGINE_ID is looked up
                                                      before any bus range is tried.
 8    A completion and a reset of its requester's     The completion is dropped and never reaches
-     port                                            another requester. The tag entry drains until
-                                                     its final completion or its second timeout.
+     port                                            another requester. The tag entry is kept until
+                                                     its final completion or until it is freed
+                                                     after its own timeout.
 9    A completion and a reset of its completer's     Requests still queued get an Unsupported
      port                                            Request completion. Requests already sent get
                                                      none, and their entries time out.

@@ -584,31 +584,31 @@ Each destination D has a tag table of 64 entries. A non-posted request from
 source s that issues to D takes a free entry i. Its Requester ID is replaced by
 D's ENGINE_ID, its Tag by {gen[1:0], i[5:0]}, and IDO (Attr[2]) is cleared. The
 entry keeps the original Requester ID and Tag and the source port s in a 64x64
-macro, and a valid, a draining, an aged, a left and a cohort bit in
+macro, and a valid, an aged, a timed-out, an orphan, a left and a cohort bit in
 flip-flops. gen is the tag generation kept in ``p2p_regs``.
 
 A completion that port D marks for lookup (Bejar-P2P Interface, section 4.3) is
 looked up at C1 by tag bits 5:0. The lookup sees the entry's state as it was one
 cycle earlier, and an entry allocated in the cycle of its read counts as not
 valid. The lookup misses, and the completion is dropped, when tag bits 7:6
-differ from the current generation or when the entry is not valid or is
-draining. A completion that arrives in the cycle of its entry's timeout is
-therefore still restored. Otherwise its Requester ID and Tag are restored and it
-is routed to source s. A final completion frees the entry, whether it was
-delivered or dropped. A completion is final when it has no data or when its Byte
-Count is at most Length x 4 - Lower Address[1:0]. A request that is ended with
-tx_abort (section 4.4) never reaches its completer, so its entry is freed when
-the top loads its abort beat into the egress register.
+differ from the current generation or when the entry is not valid, timed out or
+an orphan (section 8.2). A completion that arrives in the cycle of its entry's
+timeout is therefore still restored. Otherwise its Requester ID and Tag are
+restored and it is routed to source s. A final completion frees the entry,
+whether it was delivered or dropped. A completion is final when it has no data
+or when its Byte Count is at most Length x 4 - Lower Address[1:0]. A request
+that is ended with tx_abort (section 4.4) never reaches its completer, so its
+entry is freed when the top loads its abort beat into the egress register.
 
 A global tick comes every CPL_TIMEOUT core cycles (65,536 after reset, about 58
 us). The tick counter is compared with CPL_TIMEOUT, so a write changes the
 length of the tick period in progress once. A value of 0 stops the tick. An
 entry ages only at ticks that come after the top has seen its request leave
 ``tx_``. It is marked aged at the first such tick, and at the second it times
-out, becomes draining and is no longer aged. A request thus times out between
-one and two tick periods after the top saw it leave, however long it waited in
-the egress path. A draining entry is freed by its final completion or by the
-second tick after it began draining.
+out and is no longer aged. A request thus times out between one and two tick
+periods after the top saw it leave, however long it waited in the egress path. A
+timed-out entry is freed by its final completion or by the second tick after its
+timeout.
 
 The top sees requests leave from the non-posted header count of egress_fc_sent
 (section 6.1), in which every non-posted header that has left ``tx_`` counts,
@@ -672,7 +672,9 @@ the following for N as a source.
   payload beats are dropped as they arrive. N's non-posted requests still in
   the top's ingress stage are dropped. No admission credit is returned for them
   (section 6.3), because N's counters restart at 8.
-- Every tag entry whose source is N becomes draining, and its aging restarts.
+- Every tag entry whose source is N becomes an orphan. Its completions are
+  dropped, and it is freed by its final completion or after its timeout like
+  any other entry (section 7).
 
 Posted writes and completions from N that were queued whole are issued as usual.
 
@@ -1172,11 +1174,11 @@ model/messages.m models two symmetric sources and one destination with its
 completer, the smallest size at which requests collide. The sources send posted
 writes and reads with RO and IDO, and the completer answers with split
 completions. The destination has a tag table of two entries with generation,
-valid and draining state. The model carries the admission credits, the link
+valid and orphan state. The model carries the admission credits, the link
 credits with the snapshot of limit, consumed count and issued against sent
 counts (section 6.1), the egress credits, a port reset of a source, in which its
-tags drain, and a core reset, which advances the generation. It checks the
-following properties:
+tags become orphans, and a core reset, which advances the generation. It checks
+the following properties:
 
 - Every message under a current tag belongs to that entry's owner, and one
   request holds each tag.
@@ -1309,8 +1311,8 @@ stated in the section named.
   a completion its Completer ID, with the Requester ID of a posted write
   (section 5).
 - Forwarded requests have IDO cleared (section 7).
-- Only the final completion frees a tag, and the final completion of a
-  draining entry is dropped and frees it (section 7).
+- Only the final completion frees a tag, and the final completion of an
+  orphan entry is dropped and frees it (section 7).
 - An admission credit comes back when its request leaves its queue, a
   discarded request returns none, and the counter resets on a port and a core
   reset (sections 6.3, 8.1 and 8.2).

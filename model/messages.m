@@ -51,7 +51,7 @@ type
   live_t      : 0 .. LIVE_MAX;
   class_t     : enum { POSTED, NON_POSTED };
   attribute_t : enum { STRICT, RELAXED, ID_BASED };
-  tag_state_t : enum { FREE, VALID, DRAINING };
+  tag_state_t : enum { FREE, VALID, ORPHAN };
   part_t      : enum { PROTOCOL, RETURN_PATH, DECODE };
 
   -- Original Requester ID and Tag, reduced to what the checks compare.
@@ -865,7 +865,7 @@ ruleset source : source_t do
     for tag : tag_t do
       if tag_table[tag].state = VALID
        & tag_table[tag].owner.source = source then
-        tag_table[tag].state := DRAINING;
+        tag_table[tag].state := ORPHAN;
       end;
     end;
 
@@ -1034,13 +1034,13 @@ begin
   pop_outbound();
 end;
 
--- Older generation or draining entry
+-- Older generation or orphan entry
 rule "top drops completion"
   part != DECODE
   & completer_out.count > 0
   & completer_out.entry[0].completion
   & (completer_out.entry[0].age != 0
-   | tag_table[completer_out.entry[0].tag].state = DRAINING)
+   | tag_table[completer_out.entry[0].tag].state = ORPHAN)
 ==>
 begin
   if completer_out.entry[0].age = 0 & completer_out.entry[0].final then

@@ -45,8 +45,9 @@ module p2p_tags (
   // ----------------------------------------------------------------------
 
   logic [TAG_ENTRIES-1:0]  entry_valid;
-  logic [TAG_ENTRIES-1:0]  entry_draining;
+  logic [TAG_ENTRIES-1:0]  entry_timed_out;
   logic [TAG_ENTRIES-1:0]  entry_aged;
+  logic [TAG_ENTRIES-1:0]  entry_orphan;
   logic [TAG_ENTRIES-1:0]  entry_left;
   logic [TAG_ENTRIES-1:0]  entry_cohort;
   logic [1:0]              entry_source [TAG_ENTRIES];
@@ -88,21 +89,23 @@ module p2p_tags (
   // ----------------------------------------------------------------------
 
   // An entry ages only at ticks after its request has been seen leaving
-  // tx_, so a request held in the egress path keeps its tag
+  // tx_, so a request held in the egress path keeps its tag. An orphan's
+  // requester has reset. Its completions are dropped, but it ages as any
+  // other entry, so its index is not reused before its own timeout.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      entry_valid    <= '0;
-      entry_draining <= '0;
-      entry_aged     <= '0;
-      entry_left     <= '0;
-      entry_cohort   <= '0;
+      entry_valid     <= '0;
+      entry_timed_out <= '0;
+      entry_aged      <= '0;
+      entry_orphan    <= '0;
+      entry_left      <= '0;
+      entry_cohort    <= '0;
     end else begin
       for (int i = 0; i < TAG_ENTRIES; i++) begin
 
         // Source port in reset
-        if (entry_valid[i] && !entry_draining[i] && port_reset[entry_source[i]]) begin
-          entry_draining[i] <= 1'b1;
-          entry_aged[i]     <= 1'b0;
+        if (entry_valid[i] && port_reset[entry_source[i]]) begin
+          entry_orphan[i] <= 1'b1;
         end
 
         // Destination in reset, its egress path flushed
@@ -116,13 +119,13 @@ module p2p_tags (
           entry_cohort[i] <= !entry_left[i];
         end
 
-        // Completion timeout, twice for a draining entry
+        // Completion timeout, and the free two ticks later
         if (timeout_tick && entry_valid[i] && entry_left[i]) begin
           if (!entry_aged[i]) begin
             entry_aged[i] <= 1'b1;
-          end else if (!entry_draining[i]) begin
-            entry_draining[i] <= 1'b1;
-            entry_aged[i]     <= 1'b0;
+          end else if (!entry_timed_out[i]) begin
+            entry_timed_out[i] <= 1'b1;
+            entry_aged[i]      <= 1'b0;
           end else begin
             entry_valid[i] <= 1'b0;
           end
@@ -137,11 +140,12 @@ module p2p_tags (
         end
 
         if (alloc_take && alloc_index == i[5:0]) begin
-          entry_valid[i]    <= 1'b1;
-          entry_draining[i] <= 1'b0;
-          entry_aged[i]     <= 1'b0;
-          entry_left[i]     <= 1'b0;
-          entry_cohort[i]   <= 1'b0;
+          entry_valid[i]     <= 1'b1;
+          entry_timed_out[i] <= 1'b0;
+          entry_aged[i]      <= 1'b0;
+          entry_orphan[i]    <= 1'b0;
+          entry_left[i]      <= 1'b0;
+          entry_cohort[i]    <= 1'b0;
         end
       end
     end
@@ -238,18 +242,18 @@ module p2p_tags (
   logic [5:0]  watch_index;
   logic [5:0]  watched;
   logic        watch_valid;
-  logic        watch_draining;
+  logic        watch_dead;
 
   assign watch_index = lookup_held ? watched : lookup_read_index;
 
   always_ff @(posedge core_clk) begin
-    watched        <= watch_index;
-    watch_valid    <= entry_valid[watch_index];
-    watch_draining <= entry_draining[watch_index];
+    watched     <= watch_index;
+    watch_valid <= entry_valid[watch_index];
+    watch_dead  <= entry_timed_out[watch_index] || entry_orphan[watch_index];
   end
 
   assign lookup_valid        = watch_valid && !collision_seen;
-  assign lookup_live         = lookup_valid && !watch_draining;
+  assign lookup_live         = lookup_valid && !watch_dead;
   assign lookup_requester_id = read_data[15:0];
   assign lookup_tag          = read_data[23:16];
   assign lookup_source       = read_data[25:24];
