@@ -591,28 +591,44 @@ Each destination D has a tag table of 64 entries. A non-posted request from
 source s that issues to D takes a free entry i. Its Requester ID is replaced by
 D's ENGINE_ID, its Tag by {gen[1:0], i[5:0]}, and IDO (Attr[2]) is cleared. The
 entry keeps the original Requester ID and Tag and the source port s in a 64x64
-macro, and a valid, a draining and an aged bit in flip-flops. gen is the tag
-generation kept in ``p2p_regs``.
+macro, and a valid, an aged, a timed-out, an orphan, a left and a cohort bit in
+flip-flops. gen is the tag generation kept in ``p2p_regs``.
 
 A completion that port D marks for lookup (Bejar-P2P Interface, section 4.3) is
 looked up at C1 by tag bits 5:0. The lookup sees the entry's state as it was one
 cycle earlier, and an entry allocated in the cycle of its read counts as not
 valid. The lookup misses, and the completion is dropped, when tag bits 7:6
-differ from the current generation or when the entry is not valid or is
-draining. A completion that arrives in the cycle of its entry's timeout is
-therefore still restored. Otherwise its Requester ID and Tag are restored and it
-is routed to source s. A final completion frees the entry, whether it was
-delivered or dropped. A completion is final when it has no data or when its Byte
-Count is at most Length x 4 - Lower Address[1:0].
+differ from the current generation or when the entry is not valid, timed out or
+an orphan (section 8.2). A completion that arrives in the cycle of its entry's
+timeout is therefore still restored. Otherwise its Requester ID and Tag are
+restored and it is routed to source s. A final completion frees the entry,
+whether it was delivered or dropped. A completion is final when it has no data
+or when its Byte Count is at most Length x 4 - Lower Address[1:0]. A request
+that is ended with tx_abort (section 4.4) never reaches its completer, so its
+entry is freed when the top loads its abort beat into the egress register.
 
 A global tick comes every CPL_TIMEOUT core cycles (65,536 after reset, about 58
-us). A valid entry is marked aged at its first tick. At the second it times out,
-becomes draining and is no longer aged. A request thus times out between one and
-two tick periods after it issued. A draining entry is freed by its final
-completion or by the second tick after it began draining. The tick counter is
-compared with CPL_TIMEOUT, so a write changes the length of the tick period in
-progress once, and a value below the count already reached ends the period in
-the next cycle. A value of 0 stops the tick.
+us). The tick counter is compared with CPL_TIMEOUT, so a write changes the
+length of the tick period in progress once, and a value below the count already
+reached ends the period in the next cycle. A value of 0 stops the tick. An
+entry ages only at ticks that come after the top has seen its request leave
+``tx_``. It is marked aged at the first such tick, and at the second it times
+out and is no longer aged. A request thus times out between one and two tick
+periods after the top saw it leave, however long it waited in the egress path. A
+timed-out entry is freed by its final completion or by the second tick after its
+timeout.
+
+The top sees requests leave from the non-posted header count of egress_fc_sent
+(section 6.1), in which every non-posted header that has left ``tx_`` counts,
+aborted ones included. Non-posted requests leave in issue order. The table sets
+a boundary to the number of non-posted headers issued to D so far and marks
+every entry not yet seen leaving as its cohort. When the sent count has reached
+the boundary (sent less boundary, modulo 256, below 128), the cohort is marked
+left and the next boundary is set in the following cycle. An entry allocated
+after a boundary was set waits for the next one, so it is seen leaving within
+two boundaries of its departure and never before it. While D's egress_port_reset
+is high, every entry of D counts as left, because D's egress path is flushed,
+and the boundary restarts with the issued and sent counts.
 
 The generation advances once for every rst_core_n and is kept outside the core
 reset, so completions of requests issued before a core reset are dropped. The
@@ -664,7 +680,9 @@ the following for N as a source.
   payload beats are dropped as they arrive. N's non-posted requests still in
   the top's ingress stage are dropped. No admission credit is returned for them
   (section 6.3), because N's counters restart at 8.
-- Every tag entry whose source is N becomes draining, and its aging restarts.
+- Every tag entry whose source is N becomes an orphan. Its completions are
+  dropped, and it is freed by its final completion or after its timeout like
+  any other entry (section 7).
 
 Posted writes and completions from N that were queued whole are issued as usual.
 
@@ -681,8 +699,9 @@ Beats for N are dropped at its egress register.
 
 Non-posted requests that had already reached partition N are lost with its
 reset. Up to two requests presented in the first one or two cycles after
-egress_port_reset rises are lost in the partition as well. The tag entries of
-all of these time out.
+egress_port_reset rises are lost in the partition as well. Every entry of N's
+table counts as left from the start of the reset (section 7), so the entries
+of all of these time out one to two tick periods after it.
 
 Two cases are not covered. Beats that are already in another source's ingress
 stage, on their way to N when N's reset starts, are discarded only if they
@@ -1165,11 +1184,11 @@ model/messages.m models two symmetric sources and one destination with its
 completer, the smallest size at which requests collide. The sources send posted
 writes and reads with RO and IDO, and the completer answers with split
 completions. The destination has a tag table of two entries with generation,
-valid and draining state. The model carries the admission credits, the link
+valid and orphan state. The model carries the admission credits, the link
 credits with the snapshot of limit, consumed count and issued against sent
 counts (section 6.1), the egress credits, a port reset of a source, in which its
-tags drain, and a core reset, which advances the generation. It checks the
-following properties:
+tags become orphans, and a core reset, which advances the generation. It checks
+the following properties:
 
 - Every message under a current tag belongs to that entry's owner, and one
   request holds each tag.
@@ -1302,8 +1321,8 @@ stated in the section named.
   a completion its Completer ID, with the Requester ID of a posted write
   (section 5).
 - Forwarded requests have IDO cleared (section 7).
-- Only the final completion frees a tag, and the final completion of a
-  draining entry is dropped and frees it (section 7).
+- Only the final completion frees a tag, and the final completion of an
+  orphan entry is dropped and frees it (section 7).
 - An admission credit comes back when its request leaves its queue, a
   discarded request returns none, and the counter resets on a port and a core
   reset (sections 6.3, 8.1 and 8.2).
