@@ -181,10 +181,10 @@ reason = "the fabric's reset is released from reg_clk once the tag generation ha
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_reg_n"]
-to     = ["u_cfg_core.cpl_timeout", "u_cfg_core.engine_id", "u_cfg_core.tag_gen"]
+from   = ["rst_core_n", "u_regs.u_core_reset.second_stage"]
+to     = ["u_fabric.*"]
 modes  = ["func"]
-reason = "structural only: synthesis merged the core receiver's reset synchronizer bypass (second stage OR scan_mode AND raw reset) into the receiver's logic, so with scan_mode held at 0 the raw reset still shows on gates that it cannot switch; the top's equivalence proof with scan_mode 0 (make equiv-top) holds the netlist to the RTL, where the raw reset reaches these registers only through the synchronizer's clears"
+reason = "structural only: synthesis merged the fabric's reset synchronizer bypass (second stage OR scan_mode AND its raw input, which the register block's core reset and rst_core_n form) into one gate with the second stage, so with scan_mode held at 0 these still show on gate inputs that cannot switch its output; the top's equivalence proof with scan_mode 0 (make equiv-top) holds the netlist to the RTL, where they reach the fabric only through the synchronizer's clears"
 
 [[crossing]]
 scheme = "other"
