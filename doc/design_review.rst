@@ -72,12 +72,15 @@ R7   Device B writes a buffer     serious   A completion compares its    model/m
                                             section 5).
 R8   Port 0 is reset with a read  serious   Entries of a reset source    top bench runs
      outstanding at port 2. Its             or a timed-out request       reset_port, reset_core and
-     tag is reused by port 1,               drain until their final      reset_reg, model/messages.m
-     and the old completion                 completion or a second
-     reaches port 1's requester.            timeout, and the tag
-     A core reset or a late                 carries a generation kept
-     completion after a timeout             outside the core reset
-     does the same.                         (specification, section 7).
+     tag is reused by port 1,               drop their completions and   reset_reg, model/messages.m
+     and the old completion                 stay until their final
+     reaches port 1's requester.            completion or the second
+     A core reset or a late                 tick after their own
+     completion after a timeout             timeout, and the tag
+     does the same.                         carries a generation kept
+                                            outside the core reset
+                                            (specification, sections 7
+                                            and 8.2).
 R9   After rst_core_n the top's   serious   Link credits are counted in  top bench runs
      link credit count restarts             port_tx, both ends of every  reset_core and reset_port,
      while the limit keeps                  loop reset together, and     whose controller model

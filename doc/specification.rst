@@ -1141,7 +1141,9 @@ targets of the block:
   more than 50 ns, at most four TLPs of other sources may leave for that
   destination before it. The design reaches two.
 - Core reset (section 8.3): rx_ready is low at a TLP boundary from the fourth
-  pclk cycle after rst_core_n falls.
+  pclk cycle after rst_core_n falls, and it stays low for at least two
+  core_clk periods and three pclk periods after rst_core_n rises, the time the
+  core side's running level takes to reach it.
 - First data beat (section 4.1): a TLP with one data beat and a header-only
   TLP of the same pair and class group, taken a few pclk cycles apart on the
   ``rx_*`` pins, leave on ``tx_*`` at most their ``rx_*`` spacing apart,

@@ -60,6 +60,11 @@ X9     bejar_p2p    0185b42\*   routed, repair  met (flow)  0           met     
 X10    bejar_p2p    56560e1\*   global route    -252.3 ps   -1222 ps    n/m       n/r    n/m          X9 with ordered chains, stopped
 P19    bejar_port   719a89e     sign-off, part  +18.4 ps    0           +11.9 ps  0      0            ordered chains, 191 latches, 1.03%
 T29    bejar_p2p    719a89e     routed, repair  met (flow)  0           met       n/r    0            15,383 um2, 946 latches, 4.91%
+P20    bejar_port   8152ab7     routed          +12.6 ps    0           +13.4 ps  0      0            repaired RTL, 16,630 cells synthesized
+T30    bejar_p2p    8152ab7     routed, repair  +2.2 ps     0           +17.1 ps  0      0            repaired RTL, 79,897 cells synthesized
+W3     both         d347d69     sign-off, cut   n/m         n/m         n/m       n/m    n/m          layouts P20, T30, top crossings FAIL
+P21    bejar_port   76106a8     sign-off        +15.3 ps    0           +13.7 ps  0      0            layout P20, PASS, in run W4
+T31    bejar_p2p    76106a8     sign-off        +14.0 ps    0           +16.8 ps  0      0            layout T30, FAIL on the bounding box
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -125,6 +130,17 @@ clone of 895cb65 with an empty HOME, at the lowest priority beside run W2:
 CI PASS in 21 min 7 s. ci9 is the same on commit 9f23c62, with the chains
 ordered along the clock trees, on an idle machine: CI PASS in 11 min 23 s.
 
+P20 to T31 lay out and sign off the repairs of six RTL faults
+(``runs/w4_repairs_signoff.rst``). P20 and T30 are both levels built anew
+from the repaired RTL, their slack the flow's own at SS and FF. W3 was the
+first ``SIGNOFF_RECORD=1 make signoff`` on them, stopped when the top's
+crossings check failed on a reset synchronizer bypass that synthesis had
+merged anew. W4 is the same on commit 76106a8, with the crossing list
+mended: the partition's run P21 beside the top's run T31, then the own
+checks. ci10 is ``.ci/run`` in a clean clone of commit d347d69 with an
+empty HOME, at the lowest priority beside runs W3 and W4: CI PASS in 52 min
+17 s.
+
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in
 the tree. P18, P19 and T29 are the levels with their chains ordered again
@@ -170,6 +186,10 @@ B5     b2a409e     top bench in sign-off run T18    all pass (20 of 20), mutants
 F3     b2a409e     fabric unit bench, five runs     all pass, latency 7 cycles, issue 1.000
 B6     8f5b44b     top bench in run T22d            all pass (20 of 20), mutants 30 of 30 and 18 of 20 control, coverage 99.7% lines, 99.6% branches
 M1     8f646fb     issue-pipeline model             no error, 1,708,928 states in 103 to 132 s
+F4     8152ab7     fabric unit bench, five runs     all pass
+M2     8152ab7     both Murphi models               no error, 1,206,434 and 1,708,928 states in 72 and 110 s
+B7     76106a8     top bench in sign-off run T31    all pass (20 of 20), mutants 30 of 30 and 18 of 20 control, coverage 99.85% lines, 99.79% branches
+B8     4fea8ee     partition bench and mutants      16 of 16 pass, mutants 28 of 30 and 18 of 20 control, coverage 100% and 100%
 =====  ==========  ===============================  ============================================
 
 Records:
@@ -202,6 +222,9 @@ Records:
 - ``s1_scan_hold.rst``: scan-shift hold cells by chain step, the chains
   ordered along the clock trees with lock-up latches, and the root-port
   bound at the tree's slew (S1, P18, P19, T29, X9, X10).
+- ``w4_repairs_signoff.rst``: six RTL faults repaired with their checks, both
+  levels laid out anew and signed off, the crossing that synthesis merged
+  anew (P20, T30, W3, W4, P21, T31).
 - ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
   IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
   T28).
