@@ -32,11 +32,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# Sized at 50.5% in the 96 x 80 um proportions that the top reserves,
+# Sized at 52.5% in the 96 x 80 um proportions that the top reserves,
 # with an even number of rows so that both rails end the core. Taps, scan,
-# the trees and repair grew the cells by 13% from here to routing in run
-# P13, so the routed core comes to about 57%.
-set utilization 0.505
+# the trees and repair grew the cells by 8.5% from here to routing in
+# layout P20 (sized at 50.5%, routed at 54.8%), so the routed core comes
+# to about 57%, the middle of the 56% to 58% band.
+set utilization 0.525
 set aspect      [expr {80.0 / 96.0}]
 set site_width  0.054
 set row_height  0.270
