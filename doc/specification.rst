@@ -71,9 +71,9 @@ crossing and arbitration cost no port rate. A 256-byte write is 9 beats and take
 The outline is an L that wraps the IOMMU, which fills the notch. The origin is
 at the outer corner. Leg A runs along the south edge and holds ports 0 and 1,
 leg B runs along the west edge and holds ports 2 and 3, and the elbow is the
-south-west square. The outline's bounding box is 379.08 x 389.88 um, and its
-corners are (0, 0), (379.08, 0), (379.08, 154.98), (154.98, 154.98), (154.98,
-389.88) and (0, 389.88) in um, so the notch corner is at (154.98, 154.98). The
+south-west square. The outline's bounding box is 375.84 x 387.72 um, and its
+corners are (0, 0), (375.84, 0), (375.84, 154.98), (154.98, 154.98), (154.98,
+387.72) and (0, 387.72) in um, so the notch corner is at (154.98, 154.98). The
 notch edges face north on leg A and east on leg B.
 
 A partition keeps R0, MY, MX or R180, because ASAP7 cells and routing layers
@@ -112,26 +112,27 @@ host and tx stages, the four shadows and the credit counters. Synthesis at
 DEPTH 6, the largest depth allowed, gives about 16,500 cells, still under the
 first estimate, and the partition is planned at 16,500 cells. The sign-off size
 check allows twice the planned size, 33,000 cells, because synthesis settings
-alone move a count by half. The core is sized at 50.5% utilization at the
-floorplan, since scan, taps, the clock trees and repair grew the cells by 13%
-up to routing in run P13, and the routed partition must stay between 56% and
-58%. The figures below are those of layout P14.
+alone move a count by half. The core is sized at 52.5% utilization at the
+floorplan, since scan, taps, the clock trees and repair grew the cells by 8.5%
+up to routing in layout P20 (sized at 50.5%, routed at 54.8%), and the routed
+partition must stay between 56% and 58%. The figures below are those of
+layout P22.
 
 ===================================================  ======================
 Item                                                 Value
 ===================================================  ======================
-Cells after synthesis                                16,443
-Flip-flops (all scan flip-flops)                     7,789
-Cells after placement                                18,053
-Core                                                 93.31 x 77.76 um
-Outline                                              95.47 x 79.92 um
-Utilization at placement                             53.0%
-Utilization after routing                            57.2%
+Cells after synthesis                                16,630
+Flip-flops (all scan flip-flops)                     7,802
+Cells after placement, taps included                 19,499
+Core                                                 91.58 x 76.68 um
+Outline                                              93.74 x 78.84 um
+Utilization at placement                             54.9%
+Utilization after routing                            56.9%
 ===================================================  ======================
 
-The 95.47 um south edge carries the pclk side's 845 pins on M3 alone, which is
-about 33% of its tracks. The 79.92 um west edge carries the 761 core-side,
-``cfg_`` and scan pins on M4 alone, which is about 48% of its tracks. One layer
+The 93.74 um south edge carries the pclk side's 845 pins on M3 alone, which is
+about 34% of its tracks. The 78.84 um west edge carries the 761 core-side,
+``cfg_`` and scan pins on M4 alone, which is about 49% of its tracks. One layer
 an edge keeps every pin of a mirrored copy on the top's tracks as well. The
 partition routes M2 to M6.
 
@@ -197,7 +198,7 @@ The top routes M2 to M7. The horizontal layers M2, M4 and M6 give about 64
 tracks per um together, and the vertical layers M3, M5 and M7 about the same.
 The spines and leg A's end channel need the widths below at 65% track use. Each
 pclk channel of leg B is sized for its port's pins on the west die edge, one a
-track on M4 and M6 with 25% spare. The given widths are those of layout T24.
+track on M4 and M6 with 25% spare. The given widths are those of layout T32.
 
 ========================  ================  ==========  ==========  ==========
 Channel                   Wires             Layers      Needed      Given
@@ -205,8 +206,8 @@ Channel                   Wires             Layers      Needed      Given
 ========================  ================  ==========  ==========  ==========
 pclk channel, leg B       about 850 pins    M4, M6      31.0        31.3
 End channel of leg A      about 760         M3, M5, M7  18.2        20.0
-Leg A spine               about 760         M4, M6      32          65.3
-Leg B spine               about 1,520       M3, M5, M7  36          58.4
+Leg A spine               about 760         M4, M6      32          66.3
+Leg B spine               about 1,520       M3, M5, M7  36          60.1
 ========================  ================  ==========  ==========  ==========
 
 Leg A's partitions stand 8.64 um above the core's south edge, over a hold
@@ -217,12 +218,12 @@ Leg B's pclk channels hold its ports' delay cells. A soft placement blockage
 keeps the fabric's logic out of leg A's hold channel until hold repair, since
 its wires would otherwise cross the elbow's macro columns low on M6 (layout
 T20). Both legs are as wide as the
-elbow. The partition's 79.92 um height and the hold channel leave leg A's spine
-65.3 um, and its 95.47 um width leaves leg B's spine 58.4 um, so both spines
+elbow. The partition's 78.84 um height and the hold channel leave leg A's spine
+66.3 um, and its 93.74 um width leaves leg B's spine 60.1 um, so both spines
 keep room for their repeater rows beyond their wires. Along leg A the elbow,
 ``u_port0``, the gap, ``u_port1``, the end channel and the core margin make up
-the 379.08 um of the bounding box, and along leg B the elbow, a pclk channel,
-``u_port2``, the gap, ``u_port3`` and a pclk channel make up its 389.88 um on
+the 375.84 um of the bounding box, and along leg B the elbow, a pclk channel,
+``u_port2``, the gap, ``u_port3`` and a pclk channel make up its 387.72 um on
 the placement grid. Only the gaps lie between two partitions.
 
 2.6 Outline
@@ -238,12 +239,12 @@ bounding box less the notch.
 ===============================  =====================================
 Item                             Value
 ===============================  =====================================
-Bounding box                     379.08 x 389.88 um (147,796 um2)
+Bounding box                     375.84 x 387.72 um (145,721 um2)
 Notch corner                     (154.98, 154.98) um
-Die area (the L)                 95,155 um2
-Partition outline                95.47 x 79.92 um, four copies
-Partition utilization, placed    53.0% (cells and taps over the core)
-Partition utilization, routed    57.2% (run P14)
+Die area (the L)                 94,318 um2
+Partition outline                93.74 x 78.84 um, four copies
+Partition utilization, placed    54.9% (cells and taps over the core)
+Partition utilization, routed    56.9% (layout P22)
 Elbow                            154.98 x 154.98 um, 28 macros
 ===============================  =====================================
 

@@ -65,6 +65,10 @@ T30    bejar_p2p    8152ab7     routed, repair  +2.2 ps     0           +17.1 ps
 W3     both         d347d69     sign-off, cut   n/m         n/m         n/m       n/m    n/m          layouts P20, T30, top crossings FAIL
 P21    bejar_port   76106a8     sign-off        +15.3 ps    0           +13.7 ps  0      0            layout P20, PASS, in run W4
 T31    bejar_p2p    76106a8     sign-off        +14.0 ps    0           +16.8 ps  0      0            layout T30, FAIL on the bounding box
+P22    bejar_port   92983fe     routed          +15.4 ps    0           +10.8 ps  0      0            sized at 52.5%, routed at 56.9%
+T32    bejar_p2p    92983fe     routed, repair  +10.2 ps    0           +15.6 ps  0      0            bounding box 145,721 um2
+P23    bejar_port   682bd83     sign-off        +22.9 ps    0           +9.2 ps   0      0            layout P22, PASS, in run W5
+T33    bejar_p2p    682bd83     sign-off        +34.9 ps    0           +16.4 ps  0      0            layout T32, PASS, in run W5
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -140,6 +144,14 @@ mended: the partition's run P21 beside the top's run T31, then the own
 checks. ci10 is ``.ci/run`` in a clean clone of commit d347d69 with an
 empty HOME, at the lowest priority beside runs W3 and W4: CI PASS in 52 min
 17 s.
+
+P22 to T33 size the partition again from layout P20's growth and sign off
+both levels (``runs/w5_resize_signoff.rst``). P22 and T32 are both levels
+laid out anew with the partition sized at 52.5%, their slack the flow's own
+at SS and FF. W5 is ``SIGNOFF_RECORD=1 make signoff`` on commit 682bd83: the
+partition's run P23 beside the top's run T33, then the own checks, 3 h 8 min
+in all. ci11 is ``.ci/run`` in a clean clone of commit 682bd83 with an empty
+HOME, at the lowest priority beside run W5: CI PASS in 47 min 22 s.
 
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in
@@ -225,6 +237,9 @@ Records:
 - ``w4_repairs_signoff.rst``: six RTL faults repaired with their checks, both
   levels laid out anew and signed off, the crossing that synthesis merged
   anew (P20, T30, W3, W4, P21, T31).
+- ``w5_resize_signoff.rst``: the partition sized again from its routed
+  growth, both levels laid out anew and signed off, the own checks and the
+  offset rows generated again (P22, T32, W5, P23, T33, ci11).
 - ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
   IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
   T28).
