@@ -695,8 +695,10 @@ Unsupported Request completion, as the PCI Express Base Specification, section
 is in reset in the grant cycle or in the issue cycle after it, so every
 non-posted request that is not sent is answered and takes no tag. The completion
 is built with the request's original Requester ID and Tag and reaches the
-request's source through ``p2p_ingress`` N, which is idle while N is in reset.
-Beats for N are dropped at its egress register.
+request's source through ``p2p_ingress`` N. It enters C1 after the beats that
+``p2p_ingress`` N held when the reset started, so it follows the posted writes
+and completions from N that were taken before the reset. Beats for N are dropped
+at its egress register.
 
 Non-posted requests that had already reached partition N are lost with its
 reset. Up to two requests presented in the first one or two cycles after

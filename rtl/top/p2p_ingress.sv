@@ -198,7 +198,11 @@ module p2p_ingress #(
   // What C1 takes next is known early, and only whether it takes it waits
   // for C1 to be free, which keeps the late term off the selects of C1
   assign pad_next    = padding || tail_cut || sop_in_open;
-  assign reject_next = !open && reject_valid;
+
+  // A reject waits for the beats taken before the port's reset, because
+  // its requester must see it behind the posted writes and completions
+  // among them. A stale spare always sits behind a stale head.
+  assign reject_next = !open && reject_valid && !(head_valid && head_stale);
   assign take_pad    = c1_free && pad_next;
   assign take_reject = c1_free && !pad_next && reject_next;
   assign take_head   = c1_free && head_valid && !head_discard && !pad_next && !reject_next && !lookup_wait;
