@@ -417,6 +417,7 @@ ingress_ready       in         1      core_clk  the top takes the beat, used wit
                                                 register (section 7.2)
 ingress_beat        out        288    core_clk  beat (section 3.3)
 ingress_np_credit   in         4      core_clk  bit d returns one admission credit for destination d
+ingress_held        out        1      core_clk  the receive path holds a beat (section 7.2)
 egress_valid        in         1      core_clk  a beat from the top, into an input register
 egress_beat         in         288    core_clk  beat (section 3.3)
 egress_credit       out        1      core_clk  one egress entry freed
@@ -463,6 +464,13 @@ Specification, section 6.1). Both are 0 while the partition's core side is in
 reset and until the first snapshot after it. egress_port_reset is a flip-flop
 output, high while either side of the partition is in reset and until the pclk
 side, out of reset, has taken a complete replay.
+
+ingress_held is a flip-flop output. It is high while the controller presents a
+beat on ``rx_`` that rx_ready refuses, or while decode cannot pass a beat on, and
+each such pclk cycle holds it high for at least two pclk cycles before it is
+synchronized to core_clk. It is low while the partition's core side is in reset.
+The top keeps the completion timeout of the port's tag table from counting time
+in which it is high (Bejar-P2P Specification, section 7).
 
 7.3 Configuration bus
 ~~~~~~~~~~~~~~~~~~~~~

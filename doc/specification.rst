@@ -593,7 +593,8 @@ source s that issues to D takes a free entry i. Its Requester ID is replaced by
 D's ENGINE_ID, its Tag by {gen[1:0], i[5:0]}, and IDO (Attr[2]) is cleared. The
 entry keeps the original Requester ID and Tag and the source port s in a 64x64
 macro, and a valid, an aged, a timed-out, an orphan, a left and a cohort bit in
-flip-flops. gen is the tag generation kept in ``p2p_regs``.
+flip-flops. Each table also holds a pending tick and a 6-bit count of free
+cycles. gen is the tag generation kept in ``p2p_regs``.
 
 A completion that port D marks for lookup (Bejar-P2P Interface, section 4.3) is
 looked up at C1 by tag bits 5:0. The lookup sees the entry's state as it was one
@@ -611,13 +612,32 @@ entry is freed when the top loads its abort beat into the egress register.
 A global tick comes every CPL_TIMEOUT core cycles (65,536 after reset, about 58
 us). The tick counter is compared with CPL_TIMEOUT, so a write changes the
 length of the tick period in progress once, and a value below the count already
-reached ends the period in the next cycle. A value of 0 stops the tick. An
-entry ages only at ticks that come after the top has seen its request leave
-``tx_``. It is marked aged at the first such tick, and at the second it times
-out and is no longer aged. A request thus times out between one and two tick
-periods after the top saw it leave, however long it waited in the egress path. A
-timed-out entry is freed by its final completion or by the second tick after its
-timeout.
+reached ends the period in the next cycle. A value of 0 stops the tick.
+
+Completions for D's table arrive on D's ``rx_``, and D's receive path is held
+while D's ingress_held is high (Bejar-P2P Interface, section 7.2) or while
+``p2p_ingress`` D cannot take or pass on a beat before the lookup, except
+while D's egress_port_reset is high, because D's path is then flushed. A tick
+reaches D's table only after 64 core cycles in a row in which D's receive path
+was not held, counted from the tick. The path from ``rx_`` to C1 holds at most
+14 beats (the input register, the skid and both decode stages on pclk, the 6
+FIFO entries, the output register of ``port_ingress``, and the skid and C1 of
+``p2p_ingress``). Without a hold they drain in about 20 core cycles, FIFO
+synchronizers included, and a hold reaches the table about 5 core cycles late,
+so 64 cycles leave more than twice the need and every completion presented on
+``rx_`` before the tick is looked up before the tick ages its entry. A tick that comes while an earlier
+one waits is merged with it, so time in which the block holds D's receive path
+does not count towards a timeout, and with no hold a table takes at most one
+tick in 64 core cycles. An entry of D never times out while D's receive path is
+held at least once in every 64 core cycles.
+
+An entry ages only at the ticks that reach its table after the top has seen its
+request leave ``tx_``. It is marked aged at the first such tick, and at the
+second it times out and is no longer aged. A request thus times out between one
+and two tick periods after the top saw it leave, plus the 64 cycles and the
+time that its receive path was held, however long it waited in the egress path.
+A timed-out entry is freed by its final completion or by the second tick after
+its timeout.
 
 The top sees requests leave from the non-posted header count of egress_fc_sent
 (section 6.1), in which every non-posted header that has left ``tx_`` counts,
@@ -702,7 +722,7 @@ Non-posted requests that had already reached partition N are lost with its
 reset. Up to two requests presented in the first one or two cycles after
 egress_port_reset rises are lost in the partition as well. Every entry of N's
 table counts as left from the start of the reset (section 7), so the entries
-of all of these time out one to two tick periods after it.
+of all of these time out one to two tick periods and 64 core cycles after it.
 
 Two cases are not covered. Beats that are already in another source's ingress
 stage, on their way to N when N's reset starts, are discarded only if they

@@ -250,3 +250,9 @@ set_max_delay $crossing -ignore_clock_latency -from $core_running -to $core_sync
 set_false_path -hold                          -from $core_running -to $core_sync
 set_max_delay $crossing -ignore_clock_latency -from $pclk_running -to $pclk_sync
 set_false_path -hold                          -from $pclk_running -to $pclk_sync
+
+# Receive hold level into core_clk
+set receive_held      [get_cells receive_held*]
+set receive_held_sync [get_cells u_receive_held_sync.first_stage*]
+set_max_delay $crossing -ignore_clock_latency -from $receive_held -to $receive_held_sync
+set_false_path -hold                          -from $receive_held -to $receive_held_sync

@@ -155,7 +155,7 @@ reason = "toggle of the configuration bus from reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["pclk_running", "u_egress_fifo.read_gray", "u_egress_fifo.write_gray", "u_fc.acknowledge", "u_fc.request", "u_fc.returned_gray", "u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray"]
+from   = ["pclk_running", "u_egress_fifo.read_gray", "u_egress_fifo.write_gray", "u_fc.acknowledge", "u_fc.request", "u_fc.returned_gray", "u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "receive_held"]
 modes  = ["func"]
 reason = "Gray-coded FIFO pointers and admission count, toggles and levels, each changing one bit at a time"
 

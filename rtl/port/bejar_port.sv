@@ -43,6 +43,7 @@ module bejar_port #(
   input  logic          ingress_ready,
   output logic [287:0]  ingress_beat,
   input  logic [3:0]    ingress_np_credit,
+  output logic          ingress_held,
   // Egress from the top, on core_clk
   input  logic          egress_valid,
   input  logic [287:0]  egress_beat,
@@ -288,6 +289,44 @@ module bejar_port #(
     .host_sop   (host_sop),
     .host_eop   (host_eop)
   );
+
+  // ----------------------------------------------------------------------
+  // Receive path held
+  // ----------------------------------------------------------------------
+
+  // High while the controller presents a beat that rx_ready refuses or
+  // decode cannot pass a beat on. The level is stretched to two pclk
+  // cycles, so that core_clk samples a one-cycle hold.
+  logic  receive_stall;
+  logic  receive_stall_last;
+  logic  receive_held;
+  logic  receive_held_core;
+
+  assign receive_stall = (rx_valid & !rx_ready) | !advance;
+
+  always_ff @(posedge pclk) begin
+    if (!port_reset_pclk_n) begin
+      receive_stall_last <= 1'b0;
+      receive_held       <= 1'b0;
+    end else begin
+      receive_stall_last <= receive_stall;
+      receive_held       <= receive_stall | receive_stall_last;
+    end
+  end
+
+  sync_cell u_receive_held_sync (
+    .clk (core_clk),
+    .d   (receive_held),
+    .q   (receive_held_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_side_reset_n) begin
+      ingress_held <= 1'b0;
+    end else begin
+      ingress_held <= receive_held_core;
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Ingress, pclk to core_clk

@@ -140,6 +140,7 @@ module bejar_p2p (
   logic [3:0]        ingress_ready;
   logic [4*288-1:0]  ingress_beat;
   logic [15:0]       ingress_np_credit;
+  logic [3:0]        ingress_held;
   logic [3:0]        egress_valid;
   logic [4*288-1:0]  egress_beat;
   logic [3:0]        egress_credit;
@@ -201,6 +202,7 @@ module bejar_p2p (
     .ingress_ready     (ingress_ready[0]),
     .ingress_beat      (ingress_beat[287:0]),
     .ingress_np_credit (ingress_np_credit[3:0]),
+    .ingress_held      (ingress_held[0]),
     .egress_valid      (egress_valid[0]),
     .egress_beat       (egress_beat[287:0]),
     .egress_credit     (egress_credit[0]),
@@ -254,6 +256,7 @@ module bejar_p2p (
     .ingress_ready     (ingress_ready[1]),
     .ingress_beat      (ingress_beat[575:288]),
     .ingress_np_credit (ingress_np_credit[7:4]),
+    .ingress_held      (ingress_held[1]),
     .egress_valid      (egress_valid[1]),
     .egress_beat       (egress_beat[575:288]),
     .egress_credit     (egress_credit[1]),
@@ -307,6 +310,7 @@ module bejar_p2p (
     .ingress_ready     (ingress_ready[2]),
     .ingress_beat      (ingress_beat[863:576]),
     .ingress_np_credit (ingress_np_credit[11:8]),
+    .ingress_held      (ingress_held[2]),
     .egress_valid      (egress_valid[2]),
     .egress_beat       (egress_beat[863:576]),
     .egress_credit     (egress_credit[2]),
@@ -360,6 +364,7 @@ module bejar_p2p (
     .ingress_ready     (ingress_ready[3]),
     .ingress_beat      (ingress_beat[1151:864]),
     .ingress_np_credit (ingress_np_credit[15:12]),
+    .ingress_held      (ingress_held[3]),
     .egress_valid      (egress_valid[3]),
     .egress_beat       (egress_beat[1151:864]),
     .egress_credit     (egress_credit[3]),
@@ -399,6 +404,7 @@ module bejar_p2p (
     .ingress_ready     (ingress_ready),
     .ingress_beat      (ingress_beat),
     .ingress_np_credit (ingress_np_credit),
+    .ingress_held      (ingress_held),
     .egress_valid      (egress_valid),
     .egress_beat       (egress_beat),
     .egress_credit     (egress_credit),

@@ -10,6 +10,7 @@ module p2p_fabric (
   output logic [3:0]         ingress_ready,
   input  logic [4*288-1:0]   ingress_beat,
   output logic [15:0]        ingress_np_credit,
+  input  logic [3:0]         ingress_held,
   // Egress to the partitions
   output logic [3:0]         egress_valid,
   output logic [4*288-1:0]   egress_beat,
@@ -116,6 +117,7 @@ module p2p_fabric (
     logic [1:0]   lookup_source;
     logic         free_enable;
     logic [5:0]   free_index;
+    logic         receive_stall;
 
     p2p_ingress #(.PORT(2'(p))) u_ingress (
       .core_clk            (core_clk),
@@ -141,6 +143,7 @@ module p2p_fabric (
       .lookup_source       (lookup_source),
       .free_enable         (free_enable),
       .free_index          (free_index),
+      .receive_stall       (receive_stall),
       .next_valid          (next_valid[p]),
       .next_dest           (next_dest[p]),
       .next_cls            (next_cls[p]),
@@ -165,6 +168,7 @@ module p2p_fabric (
       .port_reset             (port_reset),
       .own_reset              (port_reset[p]),
       .timeout_tick           (timeout_tick),
+      .receive_hold           (ingress_held[p] | receive_stall),
       .lookup_read            (lookup_read),
       .lookup_read_index      (lookup_read_index),
       .lookup_held            (lookup_held),

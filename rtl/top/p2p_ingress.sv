@@ -31,6 +31,8 @@ module p2p_ingress #(
   input  logic [1:0]    lookup_source,
   output logic          free_enable,
   output logic [5:0]    free_index,
+  // Receive path stalled, for the tag table's timeout
+  output logic          receive_stall,
   // Data beat at C1, for eligibility
   output logic          flight_valid,
   output logic [1:0]    flight_dest,
@@ -393,6 +395,16 @@ module p2p_ingress #(
   assign flight_valid = c1_valid && !c1_sop && !track_drop;
   assign flight_dest  = track_dest;
   assign flight_cls   = track_cls;
+
+  // Any beat of this port refused or held before the lookup
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      receive_stall <= 1'b0;
+    end else begin
+      receive_stall <= (ingress_valid && !ingress_ready) || (head_valid && !pop)
+                       || (c1_valid && !c1_advance);
+    end
+  end
 
   // ----------------------------------------------------------------------
   // C2 register

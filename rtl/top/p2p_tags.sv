@@ -8,6 +8,7 @@ module p2p_tags (
   input  logic [3:0]   port_reset,
   input  logic         own_reset,
   input  logic         timeout_tick,
+  input  logic         receive_hold,
   // Completion lookup, read at C0 and used at C1
   input  logic         lookup_read,
   input  logic [5:0]   lookup_read_index,
@@ -85,6 +86,44 @@ module p2p_tags (
   end
 
   // ----------------------------------------------------------------------
+  // Ageing tick
+  // ----------------------------------------------------------------------
+
+  // Completions for this table arrive on this port's rx_. A tick ages the
+  // entries only after TICK_DELAY core cycles in a row in which no stage
+  // from rx_ to the lookup held a beat, more than that path takes to drain,
+  // so a completion presented before the tick is looked up first. A tick
+  // that comes while one waits is merged with it, so time in which the
+  // block holds the receive path does not count.
+  localparam int TICK_DELAY = 64;
+
+  logic        tick_pending;
+  logic [5:0]  tick_wait;
+  logic        age_tick;
+  logic        held;
+
+  // A destination in reset has flushed its path, so it holds nothing
+  assign held     = receive_hold && !own_reset;
+  assign age_tick = tick_pending && !held && tick_wait == 6'(TICK_DELAY - 1);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      tick_pending <= 1'b0;
+      tick_wait    <= '0;
+    end else if (age_tick) begin
+      tick_pending <= timeout_tick;
+      tick_wait    <= '0;
+    end else if (!tick_pending) begin
+      tick_pending <= timeout_tick;
+      tick_wait    <= '0;
+    end else if (held) begin
+      tick_wait <= '0;
+    end else begin
+      tick_wait <= tick_wait + 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Entry updates
   // ----------------------------------------------------------------------
 
@@ -120,7 +159,7 @@ module p2p_tags (
         end
 
         // Completion timeout, and the free two ticks later
-        if (timeout_tick && entry_valid[i] && entry_left[i]) begin
+        if (age_tick && entry_valid[i] && entry_left[i]) begin
           if (!entry_aged[i]) begin
             entry_aged[i] <= 1'b1;
           end else if (!entry_timed_out[i]) begin
