@@ -466,15 +466,16 @@ Link credits are counted where the limits arrive (PCI Express Base
 Specification, section 2.6). ``port_tx`` keeps two counts for each of the six
 credit types. The link count holds every credit consumed on the link and is
 cleared only by the partition's pclk reset. The sent count holds the credits
-consumed since the egress FIFO last cleared and is cleared by either partition
-reset. A TLP's credits (Bejar-P2P Interface, section 5.3) enter both counts when
-its header beat leaves on ``tx_``, except that a TLP whose header leaves while
-the partition's core side is in reset enters the link count only. A TLP that is
-ended with tx_abort is taken
-out of the link count again when its abort beat leaves, because the controller
-nullifies it and the link partner frees no credits for it. It stays in the sent
-count, because the top counted it as issued, so issued less sent returns to 0
-when the FIFOs drain.
+of the TLPs sent since the egress FIFO last cleared and is cleared by either
+partition reset. A TLP's credits (Bejar-P2P Interface, section 5.3) enter the
+link count when its header beat leaves on ``tx_`` and the sent count when its
+last beat leaves. A TLP that is ended with tx_abort is taken out of the link
+count again when its abort beat leaves, because the controller nullifies it and
+the link partner frees no credits for it. It enters the sent count all the
+same, because the top counted it as issued, so issued less sent returns to 0
+when the FIFOs drain. A TLP whose last beat leaves while the partition's core
+side is in reset, or that a core reset ends with an empty beat (section 8.3),
+never enters the sent count.
 
 ``port_tx`` sends the available credits (limit less link count) and the sent
 count to core_clk as one bus qualified by a toggle, so that both come from one
@@ -489,10 +490,12 @@ high. The top uses
 in the counters' own modulo arithmetic, where the issue in flight is the TLP
 held by the issue select register (section 4.3). A room in the upper half of the
 counter range is negative and counts as none. A head TLP is eligible only when
-the room covers its header and data credits. The room is kept as registered
-flags per class, so eligibility reads one registered bit per class. A core reset
-clears the sent and issued counts together and keeps the link count, so the two
-ends of the loop stay consistent.
+the room covers its header and data credits. While the beats of a TLP leave, its
+credits are already out of the available credits but not yet in the sent count,
+so the room is short by that TLP until its last beat has left. The room is kept
+as registered flags per class, so eligibility reads one registered bit per
+class. A core reset clears the sent and issued counts together and keeps the
+link count, so the two ends of the loop stay consistent.
 
 6.2 Egress credits
 ~~~~~~~~~~~~~~~~~~
@@ -620,16 +623,17 @@ timed-out entry is freed by its final completion or by the second tick after its
 timeout.
 
 The top sees requests leave from the non-posted header count of egress_fc_sent
-(section 6.1), in which every non-posted header that has left ``tx_`` counts,
-aborted ones included. Non-posted requests leave in issue order. The table sets
-a boundary to the number of non-posted headers issued to D so far and marks
-every entry not yet seen leaving as its cohort. When the sent count has reached
-the boundary (sent less boundary, modulo 256, below 128), the cohort is marked
-left and the next boundary is set in the following cycle. An entry allocated
-after a boundary was set waits for the next one, so it is seen leaving within
-two boundaries of its departure and never before it. While D's egress_port_reset
-is high, every entry of D counts as left, because D's egress path is flushed,
-and the boundary restarts with the issued and sent counts.
+(section 6.1), in which every non-posted request counts once its last beat has
+left ``tx_``, aborted ones included. Non-posted requests leave in issue order.
+The table sets a boundary to the number of non-posted headers issued to D so far
+and marks every entry not yet seen leaving as its cohort. When the sent count
+has reached the boundary (sent less boundary, modulo 256, below 128), the cohort
+is marked left and the next boundary is set in the following cycle. An entry
+allocated after a boundary was set waits for the next one, so it is seen leaving
+within two boundaries of the departure of its last beat and never before it.
+While D's egress_port_reset is high, every entry of D counts as left, because
+D's egress path is flushed, and the boundary restarts with the issued and sent
+counts.
 
 The generation advances once for every rst_core_n and is kept outside the core
 reset, so completions of requests issued before a core reset are dropped. The

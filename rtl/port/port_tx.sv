@@ -37,6 +37,7 @@ module port_tx (
   logic        cut_pending;
   logic        send_fifo;
   logic        send_cut;
+  logic        tx_header;
   logic        charge_link;
   logic        charge_sent;
   logic        refund_link;
@@ -79,6 +80,7 @@ module port_tx (
       tx_abort    <= 1'b0;
       tlp_open    <= 1'b0;
       cut_pending <= 1'b0;
+      tx_header   <= 1'b0;
       charge_link <= 1'b0;
       charge_sent <= 1'b0;
       refund_link <= 1'b0;
@@ -86,7 +88,8 @@ module port_tx (
       tx_valid <= send_fifo | send_cut;
 
       // Credit actions of the beat that loads
-      charge_sent <= send_fifo & fifo_data[SOP_BIT];
+      tx_header   <= send_fifo & fifo_data[SOP_BIT];
+      charge_sent <= send_fifo & fifo_data[EOP_BIT];
       charge_link <= send_fifo & fifo_data[SOP_BIT] & !(fifo_data[EOP_BIT] & fifo_data[ABORT_BIT]);
       refund_link <= (send_fifo & !fifo_data[SOP_BIT] & fifo_data[EOP_BIT] & fifo_data[ABORT_BIT]) | send_cut;
 
@@ -141,27 +144,35 @@ module port_tx (
 
   logic [59:0]  charge;
   logic [59:0]  refund;
+  logic [59:0]  sent_step;
   logic [59:0]  link_step;
   logic [1:0]   open_class;
-  logic [11:0]  open_data_refund;
+  logic [11:0]  open_data;
 
   assign charge = class_credits(tx_class, 8'd1, tx_data_credits);
 
-  // The TLP on the link, kept with its credits negated for its abort beat
+  // The TLP on the link, kept for its last beat
   always_ff @(posedge pclk) begin
-    if (charge_sent) begin
-      open_class       <= tx_class;
-      open_data_refund <= -tx_data_credits;
+    if (tx_header) begin
+      open_class <= tx_class;
+      open_data  <= tx_data_credits;
     end
   end
 
-  assign refund = class_credits(open_class, 8'hFF, open_data_refund);
+  assign refund = class_credits(open_class, 8'hFF, -open_data);
 
-  // A TLP charges its credits as its header leaves. A nullified TLP gives
-  // them back to the link count as its abort beat leaves, because the link
-  // partner returns none for it, but it stays in the sent count, because
-  // the top counted it as issued. A nullified header-only TLP leaves the
-  // link count as it was.
+  // A header-only TLP's credits are not yet in open_class and open_data
+  assign sent_step = class_credits(tx_header ? tx_class : open_class, 8'd1,
+                                   tx_header ? tx_data_credits : open_data);
+
+  // A TLP charges the link count as its header leaves and the sent count
+  // as its last beat leaves, because the top ages a request only once it
+  // has left whole. A nullified TLP gives its credits back to the link
+  // count as its abort beat leaves, because the link partner returns none
+  // for it, but it enters the sent count, because the top counted it as
+  // issued. A nullified header-only TLP leaves the link count as it was.
+  // A cut TLP is refunded by its empty abort beat and never enters the
+  // sent count.
   always_comb begin
     link_step = '0;
     if (charge_link) begin
@@ -185,7 +196,7 @@ module port_tx (
     if (!fifo_reset_n) begin
       sent <= '0;
     end else if (charge_sent) begin
-      sent <= credit_add(sent, charge);
+      sent <= credit_add(sent, sent_step);
     end
   end
 
