@@ -619,20 +619,20 @@ reached ends the period in the next cycle. A value of 0 stops the tick.
 
 Completions for D's table arrive on D's ``rx_``, and D's receive path is held
 while D's ingress_held is high (Bejar-P2P Interface, section 7.2) or while
-``p2p_ingress`` D cannot take or pass on a beat before the lookup, except
-while D's egress_port_reset is high, because D's path is then flushed. A tick
-reaches D's table only after 64 core cycles in a row in which D's receive path
-was not held, counted from the tick. The path from ``rx_`` to C1 holds at most
-14 beats (the input register, the skid and both decode stages on pclk, the 6
-FIFO entries, the output register of ``port_ingress``, and the skid and C1 of
+``p2p_ingress`` D cannot take or pass on a beat before the lookup, except while
+D's egress_port_reset is high, because D's path is then flushed. A tick reaches
+D's table only after 64 core cycles in a row in which D's receive path was not
+held, counted from the tick. The path from ``rx_`` to C1 holds at most 14 beats
+(the input register, the skid and both decode stages on pclk, the 6 FIFO
+entries, the output register of ``port_ingress``, and the skid and C1 of
 ``p2p_ingress``). Without a hold they drain in about 20 core cycles, FIFO
 synchronizers included, and a hold reaches the table about 5 core cycles late,
 so 64 cycles leave more than twice the need and every completion presented on
-``rx_`` before the tick is looked up before the tick ages its entry. A tick that comes while an earlier
-one waits is merged with it, so time in which the block holds D's receive path
-does not count towards a timeout, and with no hold a table takes at most one
-tick in 64 core cycles. An entry of D never times out while D's receive path is
-held at least once in every 64 core cycles.
+``rx_`` before the tick is looked up before the tick ages its entry. A tick that
+comes while an earlier one waits is merged with it, so time in which the block
+holds D's receive path does not count towards a timeout, and with no hold a
+table takes at most one tick in 64 core cycles. An entry of D never times out
+while D's receive path is held at least once in every 64 core cycles.
 
 An entry ages only at the ticks that reach its table after the top has seen its
 request leave ``tx_``. It is marked aged at the first such tick, and at the
