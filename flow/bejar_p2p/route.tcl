@@ -32,6 +32,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# The hold cells and their legalization lengthen crossbar writes into the
+# register files after the first repair (an INVx1 left driving 23 fF on
+# layout T34's first route), so setup is repaired once more on the new
+# global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+
 # Long nets over the partitions gather antenna charge on M7
 repair_antennas
 
