@@ -12,11 +12,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Utilization in percent of the free core with its tolerance in points,
 # highest routing layer, pin sides by port pattern, the one layer of each
-# edge's signal pins, and scan chains. The partition is placed at about
-# 53%, so that it ends between 56% and 58% once routed.
+# edge's signal pins, and scan chains. The partition grows about 2 points
+# from placement to routing (54.9% to 56.9% on layout P22, 55.1% to 57.0% on
+# P24), so it is placed at 55 +- 1% to end between 56% and 58% once routed.
 set targets {
   bejar_port {
-    utilization {53.0 2.0}
+    utilization {55.0 1.0}
     top_layer   M6
     supply      M6
     sides {
