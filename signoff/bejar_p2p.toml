@@ -181,10 +181,10 @@ reason = "the fabric's reset is released from reg_clk once the tag generation ha
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "u_regs.u_core_reset.second_stage"]
-to     = ["u_fabric.*"]
+from   = ["rst_reg_n"]
+to     = ["u_cfg_core.engine_id"]
 modes  = ["func"]
-reason = "structural only: synthesis merged the fabric's reset synchronizer bypass (second stage OR scan_mode AND its raw input, which the register block's core reset and rst_core_n form) into one gate with the second stage, so with scan_mode held at 0 these still show on gate inputs that cannot switch its output; the top's equivalence proof with scan_mode 0 (make equiv-top) holds the netlist to the RTL, where they reach the fabric only through the synchronizer's clears"
+reason = "structural only: synthesis merged the core receiver's reset synchronizer bypass (second stage OR scan_mode AND rst_reg_n) into the engine ID registers' load gates, as (rst_reg_n OR X) AND (scan_mode AND S OR X), so with scan_mode held at 0 rst_reg_n shows on a gate input that cannot switch its output; the top's equivalence proof with scan_mode 0 (make equiv-top) holds the netlist to the RTL, where rst_reg_n reaches them only through the synchronizer's clears"
 
 [[crossing]]
 scheme = "other"
