@@ -422,7 +422,7 @@ egress_valid        in         1      core_clk  a beat from the top, into an inp
 egress_beat         in         288    core_clk  beat (section 3.3)
 egress_credit       out        1      core_clk  one egress entry freed
 egress_fc_avail     out        60     core_clk  available link credits
-egress_fc_sent      out        60     core_clk  credits of the TLPs whose last beat has left tx_
+egress_fc_sent      out        60     core_clk  credits of the TLPs whose last beat has left ``tx_``
                                                 since the FIFOs last cleared
 egress_port_reset   out        1      core_clk  the partition is in reset or waits for its replay
 cfg_reset_n         in         1      none      the top's rst_reg_n

@@ -116,18 +116,18 @@ alone move a count by half. The core is sized at 52.5% utilization at the
 floorplan, since scan, taps, the clock trees and repair grew the cells by 8.5%
 up to routing in layout P20 (sized at 50.5%, routed at 54.8%), and the routed
 partition must stay between 56% and 58%. The figures below are those of
-layout P22.
+layout P24.
 
 ===================================================  ======================
 Item                                                 Value
 ===================================================  ======================
-Cells after synthesis                                16,630
-Flip-flops (all scan flip-flops)                     7,802
-Cells after placement, taps included                 19,499
+Cells after synthesis                                16,502
+Flip-flops (all scan flip-flops)                     7,800
+Cells after placement, taps included                 19,445
 Core                                                 91.58 x 76.68 um
 Outline                                              93.74 x 78.84 um
-Utilization at placement                             54.9%
-Utilization after routing                            56.9%
+Utilization at placement                             55.1%
+Utilization after routing                            57.0%
 ===================================================  ======================
 
 The 93.74 um south edge carries the pclk side's 845 pins on M3 alone, which is
@@ -198,7 +198,7 @@ The top routes M2 to M7. The horizontal layers M2, M4 and M6 give about 64
 tracks per um together, and the vertical layers M3, M5 and M7 about the same.
 The spines and leg A's end channel need the widths below at 65% track use. Each
 pclk channel of leg B is sized for its port's pins on the west die edge, one a
-track on M4 and M6 with 25% spare. The given widths are those of layout T32.
+track on M4 and M6 with 25% spare. The given widths are those of layout T35.
 
 ========================  ================  ==========  ==========  ==========
 Channel                   Wires             Layers      Needed      Given
@@ -243,8 +243,8 @@ Bounding box                     375.84 x 387.72 um (145,721 um2)
 Notch corner                     (154.98, 154.98) um
 Die area (the L)                 94,318 um2
 Partition outline                93.74 x 78.84 um, four copies
-Partition utilization, placed    54.9% (cells and taps over the core)
-Partition utilization, routed    56.9% (layout P22)
+Partition utilization, placed    55.1% (cells and taps over the core)
+Partition utilization, routed    57.0% (layout P24)
 Elbow                            154.98 x 154.98 um, 28 macros
 ===============================  =====================================
 
