@@ -69,6 +69,13 @@ P22    bejar_port   92983fe     routed          +15.4 ps    0           +10.8 ps
 T32    bejar_p2p    92983fe     routed, repair  +10.2 ps    0           +15.6 ps  0      0            bounding box 145,721 um2
 P23    bejar_port   682bd83     sign-off        +22.9 ps    0           +9.2 ps   0      0            layout P22, PASS, in run W5
 T33    bejar_p2p    682bd83     sign-off        +34.9 ps    0           +16.4 ps  0      0            layout T32, PASS, in run W5
+P24    bejar_port   e82b200     routed          +17.9 ps    0           +12.2 ps  0      0            second repairs, sized at 52.5%, 57.0% routed
+T34    bejar_p2p    e82b200     global route    -248.0 ps   -3853 ps    n/m       13241  n/m          stopped at the route stage's floor
+T35    bejar_p2p    7f17b15     routed, repair  +12.0 ps    0           +16.8 ps  0      0            setup repaired again after hold
+P25    bejar_port   18b7a39     sign-off        +19.9 ps    0           +11.7 ps  0      0            layout P24, PASS, in run W6
+W6     both         18b7a39     sign-off, cut   n/m         n/m         n/m       n/m    n/m          layouts P24, T35, top crossings FAIL
+P26    bejar_port   6acf722     sign-off        +19.9 ps    0           +11.7 ps  0      0            layout P24, PASS, in run W7
+T36    bejar_p2p    6acf722     sign-off        +27.4 ps    0           +16.7 ps  0      0            layout T35, PASS, in run W7
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -153,6 +160,23 @@ partition's run P23 beside the top's run T33, then the own checks, 3 h 8 min
 in all. ci11 is ``.ci/run`` in a clean clone of commit 682bd83 with an empty
 HOME, at the lowest priority beside run W5: CI PASS in 47 min 22 s.
 
+P24 to W7 lay out and sign off the repairs of three more RTL faults
+(``runs/w6_repairs_signoff.rst``). P24 and T35 are both levels built anew
+from the repaired RTL, their slack the flow's own at SS and FF; T34 is the
+top's first try, stopped by the route stage's floor on the global routes.
+W6 was the first ``SIGNOFF_RECORD=1 make signoff`` on them, stopped after
+the top's crossings check failed on a reset bypass that synthesis had
+merged anew; its partition run P25 had passed. ci14 is ``.ci/run`` in a
+clean clone of commit 18b7a39 with an empty HOME, at the lowest priority
+beside run W6: CI FAIL in 33 min 17 s on the partition's placed
+utilization check alone (55.1% against 53 +- 2%), whose band commit
+009840f derives again. W7 is ``SIGNOFF_RECORD=1 make signoff`` on commit
+6acf722, with the crossing list mended: the partition's run P26 beside the
+top's run T36, then the own checks, 1 h 53 min in all. T37 and P27 are the
+sign-off command's lock, design, bench, coverage and mutant checks of each
+level on commit 5aa610f, whose testbench checks two mutants that T36 and a
+first rerun left alive.
+
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in
 the tree. P18, P19 and T29 are the levels with their chains ordered again
@@ -202,6 +226,16 @@ F4     8152ab7     fabric unit bench, five runs     all pass
 M2     8152ab7     both Murphi models               no error, 1,206,434 and 1,708,928 states in 72 and 110 s
 B7     76106a8     top bench in sign-off run T31    all pass (20 of 20), mutants 30 of 30 and 18 of 20 control, coverage 99.85% lines, 99.79% branches
 B8     4fea8ee     partition bench and mutants      16 of 16 pass, mutants 28 of 30 and 18 of 20 control, coverage 100% and 100%
+B9     e82b200     top bench, twelve runs, seeds    36 of 36 pass, with the three new checks
+                   1 to 3
+F5     e82b200     fabric unit bench, five runs     all pass
+M3     18b7a39     both Murphi models               no error, 1,206,434 and 1,708,928 states in 175 and 237 s beside run W6
+B10    5aa610f     top bench, twelve runs, seeds    36 of 36 pass, tag_receive_hold at four tables,
+                   1 to 3                           tag_timeout_streaming added
+T37    5aa610f     top function checks, layout T35  all pass, mutants 30 of 30 and 18 of 20 control,
+                                                    coverage 100% and 100%
+P27    5aa610f     partition function checks        all pass, mutants 28 of 30 and 18 of 20 control,
+                                                    coverage 100% and 100%
 =====  ==========  ===============================  ============================================
 
 Records:
@@ -240,6 +274,10 @@ Records:
 - ``w5_resize_signoff.rst``: the partition sized again from its routed
   growth, both levels laid out anew and signed off, the own checks and the
   offset rows generated again (P22, T32, W5, P23, T33, ci11).
+- ``w6_repairs_signoff.rst``: three more RTL faults repaired with their
+  checks, both levels laid out anew with a second setup repair in the top's
+  route stage, the crossing that synthesis merged anew, and sign-off (P24,
+  T34, T35, W6, P25, ci14, W7).
 - ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
   IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
   T28).
