@@ -175,7 +175,8 @@ utilization check alone (55.1% against 53 +- 2%), whose band commit
 top's run T36, then the own checks, 1 h 53 min in all. T37 and P27 are the
 sign-off command's lock, design, bench, coverage and mutant checks of each
 level on commit 5aa610f, whose testbench checks two mutants that T36 and a
-first rerun left alive.
+first rerun left alive. ci15 is ``.ci/run`` in a clean clone of commit
+c1f1bf8 with an empty HOME, on an idle machine: CI PASS in 12 min 56 s.
 
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in

@@ -233,6 +233,9 @@ of commit cee8166 placed with its floorplan sized at 50.5% (52.6%) and
 passes P24. An earlier CI run, ci13, was stopped by hand and is not
 counted.
 
+ci15 is ``.ci/run`` in a clean clone of commit c1f1bf8 with an empty HOME,
+on an idle machine: CI PASS in 12 minutes 56 seconds.
+
 Not run
 -------
 
