@@ -595,9 +595,9 @@ Each destination D has a tag table of 64 entries. A non-posted request from
 source s that issues to D takes a free entry i. Its Requester ID is replaced by
 D's ENGINE_ID, its Tag by {gen[1:0], i[5:0]}, and IDO (Attr[2]) is cleared. The
 entry keeps the original Requester ID and Tag and the source port s in a 64x64
-macro, and a valid, an aged, a timed-out, an orphan, a left and a cohort bit in
-flip-flops. Each table also holds a pending tick and a 6-bit count of free
-cycles. gen is the tag generation kept in ``p2p_regs``.
+macro, and a valid, an aged, a timed-out, an orphan, a left, a cohort and a due
+bit in flip-flops. Each table also holds a pending tick and a 6-bit count of
+free cycles. gen is the tag generation kept in ``p2p_regs``.
 
 A completion that port D marks for lookup (Bejar-P2P Interface, section 4.3) is
 looked up at C1 by tag bits 5:0. The lookup sees the entry's state as it was one
@@ -634,13 +634,18 @@ holds D's receive path does not count towards a timeout, and with no hold a
 table takes at most one tick in 64 core cycles. An entry of D never times out
 while D's receive path is held at least once in every 64 core cycles.
 
-An entry ages only at the ticks that reach its table after the top has seen its
-request leave ``tx_``. It is marked aged at the first such tick, and at the
-second it times out and is no longer aged. A request thus times out between one
-and two tick periods after the top saw it leave, plus the 64 cycles and the
-time that its receive path was held, however long it waited in the egress path.
-A timed-out entry is freed by its final completion or by the second tick after
-its timeout.
+An entry ages only at the ticks that come after the top has seen its request
+leave ``tx_``. When a tick comes, every entry then seen leaving is marked due,
+and the tick ages only the due entries once it reaches the table. A tick merged
+with a waiting one marks them again, so the merged tick ages the entries seen
+leaving when the last of its ticks came, and an entry seen leaving while a tick
+waits is not aged by that tick. An entry is marked aged at the first tick that
+ages it, and at the second it times out and is no longer aged. A request thus
+times out between one and two tick periods after the top saw it leave, plus the
+64 cycles and the time that its receive path was held, however long it waited
+in the egress path. A timed-out entry is freed by its final completion or by the
+second tick after its timeout, so an entry freed by timeout is free again no
+sooner than three tick periods after the top saw its request leave.
 
 The top sees requests leave from the non-posted header count of egress_fc_sent
 (section 6.1), in which every non-posted request counts once its last beat has

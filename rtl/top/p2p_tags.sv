@@ -51,6 +51,7 @@ module p2p_tags (
   logic [TAG_ENTRIES-1:0]  entry_orphan;
   logic [TAG_ENTRIES-1:0]  entry_left;
   logic [TAG_ENTRIES-1:0]  entry_cohort;
+  logic [TAG_ENTRIES-1:0]  entry_due;
   logic [1:0]              entry_source [TAG_ENTRIES];
 
   // ----------------------------------------------------------------------
@@ -127,8 +128,12 @@ module p2p_tags (
   // Entry updates
   // ----------------------------------------------------------------------
 
-  // An entry ages only at ticks after its request has been seen leaving
-  // tx_, so a request held in the egress path keeps its tag. An orphan's
+  // An entry ages only at a tick that came after its request had been seen
+  // leaving tx_, so a request held in the egress path keeps its tag. When a
+  // tick comes, the entries seen leaving by then are marked due, and the
+  // tick ages only those once it reaches the table. A tick merged with a
+  // waiting one marks them again, so the merged tick ages the entries seen
+  // leaving when the last of its ticks came. An orphan's
   // requester has reset. Its completions are dropped, but it ages as any
   // other entry, so its index is not reused before its own timeout.
   always_ff @(posedge core_clk) begin
@@ -139,6 +144,7 @@ module p2p_tags (
       entry_orphan    <= '0;
       entry_left      <= '0;
       entry_cohort    <= '0;
+      entry_due       <= '0;
     end else begin
       for (int i = 0; i < TAG_ENTRIES; i++) begin
 
@@ -158,8 +164,13 @@ module p2p_tags (
           entry_cohort[i] <= !entry_left[i];
         end
 
+        // Entries that the tick now coming ages, once it reaches the table
+        if (timeout_tick) begin
+          entry_due[i] <= entry_left[i];
+        end
+
         // Completion timeout, and the free two ticks later
-        if (age_tick && entry_valid[i] && entry_left[i]) begin
+        if (age_tick && entry_valid[i] && entry_due[i]) begin
           if (!entry_aged[i]) begin
             entry_aged[i] <= 1'b1;
           end else if (!entry_timed_out[i]) begin
@@ -185,6 +196,7 @@ module p2p_tags (
           entry_orphan[i]    <= 1'b0;
           entry_left[i]      <= 1'b0;
           entry_cohort[i]    <= 1'b0;
+          entry_due[i]       <= 1'b0;
         end
       end
     end
