@@ -181,6 +181,13 @@ reason = "the fabric's reset is released from reg_clk once the tag generation ha
 
 [[crossing]]
 scheme = "other"
+from   = ["rst_core_n", "u_regs.u_core_reset.second_stage"]
+to     = ["u_fabric.*"]
+modes  = ["func"]
+reason = "structural only: synthesis merged the fabric's reset synchronizer bypass (second stage OR scan_mode AND its raw input, which the register block's core reset and rst_core_n form) into one AO32 gate whose two terms both take the second stage, as S AND (NOT scan_mode OR (NOT R AND NOT rst_core_n)), so with scan_mode held at 0 the gate follows the second stage alone while these still show on its inputs; the top's equivalence proof with scan_mode 0 (make equiv-top) holds the netlist to the RTL, where they reach the fabric only through the synchronizer's clears"
+
+[[crossing]]
+scheme = "other"
 from   = ["rst_reg_n"]
 to     = ["u_cfg_core.engine_id"]
 modes  = ["func"]
