@@ -293,7 +293,7 @@ L12  The flat core_clk skew at SS is 106.9 ps against   minor     Leaf clusters 
 L13  The partition sized for 58% at the floorplan       minor     Sized for 52.5% at the floorplan,
      ended at 65.1% after routing (runs P10, P13).                from its growth in layout P20; 57.0%
                                                                   routed (layout P24). The outline is
-                                                                  375.84 x 387.72 um (layout T35),
+                                                                  375.84 x 387.72 um (layout T38),
                                                                   within the 148,000 um2 goal.
 L14  With the larger outline the placer filled leg A's  serious   A soft placement blockage keeps the
      hold channel with fabric logic, whose wires then             channel for the delay cells until

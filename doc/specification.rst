@@ -198,7 +198,8 @@ The top routes M2 to M7. The horizontal layers M2, M4 and M6 give about 64
 tracks per um together, and the vertical layers M3, M5 and M7 about the same.
 The spines and leg A's end channel need the widths below at 65% track use. Each
 pclk channel of leg B is sized for its port's pins on the west die edge, one a
-track on M4 and M6 with 25% spare. The given widths are those of layout T35.
+track on M4 and M6 with 25% spare. The given widths are those of layouts T35
+and T38, which share the floorplan.
 
 ========================  ================  ==========  ==========  ==========
 Channel                   Wires             Layers      Needed      Given
@@ -1001,16 +1002,16 @@ with one enable. The chains are allocated as follows.
 =====================  ===========  ==========================================
 Chains (top scan_in)   Clock        Logic
 =====================  ===========  ==========================================
-4p, 4p+1               pclkp        partition p, pclk side, 2,218 and 2,219
+4p, 4p+1               pclkp        partition p, pclk side, 2,226 and 2,227
                                     flip-flops
-4p+2, 4p+3             core_clk     partition p, core side, 1,672 flip-flops
-                                    each
-16 to 26               core_clk     top, 1,748 flip-flops each
-27                     reg_clk      ``p2p_regs``, 683 flip-flops
+4p+2, 4p+3             core_clk     partition p, core side, 1,673 and 1,674
+                                    flip-flops
+16 to 26               core_clk     top, 1,847 or 1,848 flip-flops each
+27                     reg_clk      ``p2p_regs``, 687 flip-flops
 =====================  ===========  ==========================================
 
-The lengths are those of the routed netlists of layouts T24 and P14, traced
-from each scan_out back to its scan_in, and they equal those of T16 and P13.
+The lengths are those of the routed netlists of layouts T38 and P24, traced
+from each scan_out back to its scan_in by the scan shift test of run W9.
 Each partition has four chains, two on pclk and two on core_clk, which hold all
 of its flip-flops (section 2.2). The top wires the partitions' chains straight
 through to its own scan ports.
