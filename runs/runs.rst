@@ -76,6 +76,10 @@ P25    bejar_port   18b7a39     sign-off        +19.9 ps    0           +11.7 ps
 W6     both         18b7a39     sign-off, cut   n/m         n/m         n/m       n/m    n/m          layouts P24, T35, top crossings FAIL
 P26    bejar_port   6acf722     sign-off        +19.9 ps    0           +11.7 ps  0      0            layout P24, PASS, in run W7
 T36    bejar_p2p    6acf722     sign-off        +27.4 ps    0           +16.7 ps  0      0            layout T35, PASS, in run W7
+T38    bejar_p2p    8069c51     routed, repair  +9.7 ps     0           +17.0 ps  0      0            tick due bits, 81,308 cells synthesized
+W8     both         8069c51     sign-off, cut   n/m         n/m         n/m       n/m    n/m          layouts P24, T38, top crossings FAIL
+P28    bejar_port   1b5cae2     sign-off        +19.9 ps    0           +11.7 ps  0      0            layout P24, PASS, in run W9
+T39    bejar_p2p    1b5cae2     sign-off        +16.4 ps    0           +16.9 ps  0      0            layout T38, PASS, in run W9
 =====  ===========  ==========  ==============  ==========  ==========  ========  =====  ===========  =====================================
 
 P5, P7, P8 and P9 are routed, and their WNS, TNS and hold are the sign-off
@@ -178,6 +182,17 @@ level on commit 5aa610f, whose testbench checks two mutants that T36 and a
 first rerun left alive. ci15 is ``.ci/run`` in a clean clone of commit
 c1f1bf8 with an empty HOME, on an idle machine: CI PASS in 12 min 56 s.
 
+T38 to W9 lay out and sign off the repair of the tick that the receive
+path held back (``runs/w8_tick_signoff.rst``). T38 is the top built anew
+from the repaired RTL beside the partition's layout P24, its slack the
+flow's own at SS and FF. W8 was the first ``SIGNOFF_RECORD=1 make signoff``
+on it, stopped after the top's crossings check failed on the fabric's reset
+bypass, which synthesis merged into a gate again. W9 is ``SIGNOFF_RECORD=1
+make signoff`` on commit 1b5cae2, with the crossing list mended: the
+partition's run P28 beside the top's run T39, then the own checks. ci16 is
+``.ci/run`` in a clean clone of commit 1b5cae2 with an empty HOME, beside
+the end of run T39: CI PASS in 15 min 1 s.
+
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in
 the tree. P18, P19 and T29 are the levels with their chains ordered again
@@ -237,6 +252,8 @@ T37    5aa610f     top function checks, layout T35  all pass, mutants 30 of 30 a
                                                     coverage 100% and 100%
 P27    5aa610f     partition function checks        all pass, mutants 28 of 30 and 18 of 20 control,
                                                     coverage 100% and 100%
+B11    8069c51     top bench, twelve runs, seeds    36 of 36 pass, tag_tick_after_hold at four ports
+                   1 to 3
 =====  ==========  ===============================  ============================================
 
 Records:
@@ -279,6 +296,9 @@ Records:
   checks, both levels laid out anew with a second setup repair in the top's
   route stage, the crossing that synthesis merged anew, and sign-off (P24,
   T34, T35, W6, P25, ci14, W7).
+- ``w8_tick_signoff.rst``: the tick that the receive path held back, its
+  repair and check, the top laid out anew, the crossing that synthesis
+  merged again, and sign-off (T38, W8, W9, P28, T39, ci16).
 - ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
   IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
   T28).

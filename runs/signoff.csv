@@ -1,18 +1,18 @@
 name,figure,value
 bejar_p2p,bench_port_rate_pct,100
-bejar_p2p,cell_area_um2,15921.9
+bejar_p2p,cell_area_um2,16225.6
 bejar_p2p,core_area_um2,144076
 bejar_p2p,die_area_um2,145721
-bejar_p2p,excepted_endpoints,11520
+bejar_p2p,excepted_endpoints,22898
 bejar_p2p,exceptions,19
-bejar_p2p,hold_slack_ns,0.016717
+bejar_p2p,hold_slack_ns,0.016868
 bejar_p2p,max_delays_ns,11.8889
 bejar_p2p,period_ns,0.888889
-bejar_p2p,power_mw,263.594
-bejar_p2p,setup_slack_ns,0.027356
-bejar_p2p,synth_cells,79791
-bejar_p2p,timed_endpoints,98346
-bejar_p2p,wire_length_um,1.53501e+06
+bejar_p2p,power_mw,264.569
+bejar_p2p,setup_slack_ns,0.016359
+bejar_p2p,synth_cells,81308
+bejar_p2p,timed_endpoints,99522
+bejar_p2p,wire_length_um,1.56162e+06
 bejar_port,bench_port_rate_pct,100
 bejar_port,cell_area_um2,3974.74
 bejar_port,core_area_um2,7022.66
