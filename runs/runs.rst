@@ -191,7 +191,9 @@ bypass, which synthesis merged into a gate again. W9 is ``SIGNOFF_RECORD=1
 make signoff`` on commit 1b5cae2, with the crossing list mended: the
 partition's run P28 beside the top's run T39, then the own checks. ci16 is
 ``.ci/run`` in a clean clone of commit 1b5cae2 with an empty HOME, beside
-the end of run T39: CI PASS in 15 min 1 s.
+the end of run T39: CI PASS in 15 min 1 s; ci17 is the same on commit
+d7bee0c, whose later commits change documents and records only, on an idle
+machine: CI PASS in 17 min 32 s.
 
 S1 to T29 are the work towards release 1.2 (``runs/s1_scan_hold.rst``). S1
 classes the release layouts' chain steps by where their clock pins meet in
@@ -298,7 +300,7 @@ Records:
   T34, T35, W6, P25, ci14, W7).
 - ``w8_tick_signoff.rst``: the tick that the receive path held back, its
   repair and check, the top laid out anew, the crossing that synthesis
-  merged again, and sign-off (T38, W8, W9, P28, T39, ci16).
+  merged again, and sign-off (T38, W8, W9, P28, T39, ci16, ci17).
 - ``w2_release_signoff.rst``: the release sign-off of release 1.1 under the
   IR shares set anew, its log excerpts, figures and own checks (O1, W2, P17,
   T28).

@@ -176,7 +176,9 @@ CI
 --
 
 ci16 is ``.ci/run`` in a clean clone of commit 1b5cae2 with an empty HOME,
-beside the end of run W9's top run: CI PASS in 15 minutes 1 second.
+beside the end of run W9's top run: CI PASS in 15 minutes 1 second. ci17
+is the same on commit d7bee0c, after the records and documents of W9, on an
+idle machine: CI PASS in 17 minutes 32 seconds.
 
 Not run
 -------
